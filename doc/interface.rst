@@ -1,0 +1,179 @@
+dseq interface
+==============
+
+This is what can be observed at the ports of dseq. A testbench written from
+it needs no knowledge of the inside of the block. The algorithm that relates
+the output symbols to the input samples is given in the specification
+(dseq specification, section Algorithm).
+
+Ports
+-----
+
+===================  =====  ======  ========  ==========================================
+port                 dir    width   clock     function
+===================  =====  ======  ========  ==========================================
+clk                  in     1       -         core clock, 150 MHz
+rst_n                in     1       async     core reset, active low
+axi_clk              in     1       -         AXI4-Lite clock, clk divided by 2, edge aligned
+axi_rst_n            in     1       async     AXI reset, active low
+smp_valid            in     1       clk       sample pair valid
+smp_ready            out    1       clk       sample pair accepted when valid and ready
+smp_chan             in     3       clk       channel tag of the pair
+smp_data             in     48      clk       sample pair: A in 23:0, B in 47:24
+fec_valid            out    1       clk       symbol valid
+fec_ready            in     1       clk       symbol taken when valid and ready
+fec_soft_i           out    16      clk       soft I (z_re)
+fec_soft_q           out    16      clk       soft Q (z_im)
+fec_decision         out    8       clk       decision byte
+fec_chan             out    3       clk       channel tag of the symbol
+s_axi_awvalid        in     1       axi_clk   write address valid
+s_axi_awready        out    1       axi_clk
+s_axi_awaddr         in     12      axi_clk
+s_axi_wvalid         in     1       axi_clk   write data valid
+s_axi_wready         out    1       axi_clk
+s_axi_wdata          in     32      axi_clk
+s_axi_wstrb          in     4       axi_clk   byte strobes
+s_axi_bvalid         out    1       axi_clk   write response valid
+s_axi_bready         in     1       axi_clk
+s_axi_bresp          out    2       axi_clk   OKAY (0) or SLVERR (2)
+s_axi_arvalid        in     1       axi_clk   read address valid
+s_axi_arready        out    1       axi_clk
+s_axi_araddr         in     12      axi_clk
+s_axi_rvalid         out    1       axi_clk   read data valid
+s_axi_rready         in     1       axi_clk
+s_axi_rdata          out    32      axi_clk
+s_axi_rresp          out    2       axi_clk   OKAY (0) or SLVERR (2)
+scan_en              in     1       clk       scan shift enable
+scan_mode            in     1       clk       scan test mode
+scan_in              in     8       clk       scan chain inputs
+scan_out             out    8       clk       scan chain outputs
+===================  =====  ======  ========  ==========================================
+
+Both handshakes on the data ports follow the usual valid/ready rule: a
+transfer happens on a rising clk edge where valid and ready are both high,
+valid never waits for ready, and the payload is held while valid is high and
+ready low. scan_en and scan_mode are held low in functional operation. The
+scan outputs are low in functional operation until scan is inserted in the
+layout.
+
+Clocks and throughput
+---------------------
+
+axi_clk runs at half the clk frequency, with its rising edges on every other
+rising edge of clk. The parameter LANES is 8 in the release (4 is a
+supported derivative). A round is 24 clk cycles and gives each channel below
+LANES one slot of 24/LANES cycles. A channel whose slot finds a sample pair
+waiting, room in the output path and the channel enabled processes one
+symbol, so at LANES = 8 the block delivers up to one symbol every 3 cycles in
+total and one every 24 cycles per channel.
+
+Sample input
+------------
+
+A pair is accepted whenever smp_ready is high. The block keeps a FIFO of four
+pairs for each channel. A pair whose channel is disabled, or whose tag is at
+or above LANES, is accepted and dropped, and counted in that tag's DROPS
+register. When the FIFO of the pair's channel is full, the pair waits inside
+the block and smp_ready stays low until it can enter, which blocks pairs of
+every tag. A source that sends each channel at most one pair per round is
+never blocked. smp_ready is low while the core reset is asserted and until
+the restart that follows its release has finished (at most 100 clk cycles
+after rst_n rises).
+
+Symbol output
+-------------
+
+Symbols of one channel leave in the order of their pairs, one for each pair
+that the channel took while enabled. The order between channels follows the
+round robin. fec_ready may be low for any number of cycles, and the block
+then stops taking samples from its FIFOs once its output path is full. No
+symbol is lost or repeated.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read as
+zero and ignore writes. Byte strobes apply to writable bits. An access to an
+address not in the table completes with OKAY, reads zero and writes nothing.
+
+=============  =======  ======  ======================================================
+address        name     access  fields
+=============  =======  ======  ======================================================
+0x000          ID       RO      32'h4453_4551
+0x004          PARAMS   RO      7:0 LANES, 15:8 number of window SRAMs (4), 23:16 number of tap SRAMs (8)
+0x008          ENABLE   RW      7:0 channel enable, one bit per channel; reset 0
+0x00C          STATUS   RO      7:0 FIFO of the channel not empty, 15:8 restart pending
+0x040 + 4c     CHAN_CFG RW      0 mode, 1 qam, 7:4 mu_ff, 11:8 mu_fb, 20:16 kp, 28:24 ki
+0x080 + 4c     DROPS    RO      15:0 pairs dropped with tag c, saturating at 65535
+=============  =======  ======  ======================================================
+
+c runs from 0 to 7. Enable bits, CHAN_CFG and DROPS of channels at or above
+LANES read as zero and ignore writes; their DROPS count still counts at
+LANES = 4, where tags 4 to 7 are dropped.
+
+CHAN_CFG resets to mode CM, 64-QAM, mu_ff 10, mu_fb 12, kp 4, ki 12
+(32'h0C04_0CA0). A written step below 6 is stored as 6. Every register
+resets to its stated value on the core reset. The AXI reset alone changes no
+register.
+
+Enable and restart
+~~~~~~~~~~~~~~~~~~
+
+Setting an enable bit restarts the channel at its next slot: its taps return
+to their initial values and all its history is cleared (specification,
+section Restart). The restart slot takes no pair and sends no symbol.
+Clearing an enable bit empties the channel's FIFO and stops its slots. A pair
+for that channel accepted after the B response of the write that set the bit
+is kept. A pair accepted before the write's data transfer is dropped. Between
+the two the outcome for each pair is either, but it is one of the two.
+Writing an enable bit with its current value does nothing.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+A CHAN_CFG write reaches the channel's slots no later than its B response.
+A symbol uses the configuration present when its slot is issued, and a
+channel's slot is issued only once its pair is in the FIFO. A pair accepted
+after the B response therefore gives a symbol under the new configuration,
+and a pair that was in the FIFO before the write's data transfer gives one
+under the old configuration.
+
+Ordering of AXI requests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave handles one request at a time. When a write (address and data) and
+a read are both waiting, the write is served first. A read returns the value
+after every write whose B response was sent before the read's address was
+accepted. The slave takes a new address only after the response of the
+previous request has been accepted. Address and data of a write may arrive in
+either order or together.
+
+Resets
+------
+
+rst_n resets the core (clk domain): the data path, every register and the
+FIFOs. axi_rst_n resets the AXI4-Lite slave (axi_clk domain). Both assert
+asynchronously and are released synchronously inside the block. Each must be
+held low for at least 4 axi_clk cycles.
+
+=====================================  ============================================================
+case                                   outcome
+=====================================  ============================================================
+rst_n low                              smp_ready low, fec_valid low, s_axi_awready, wready and arready low.
+                                       Symbols and pairs in the block are lost. Registers return to reset values.
+rst_n released                         every channel restarts. smp_ready rises within 100 clk cycles and the
+                                       slave accepts requests again within 100 clk cycles. A pair or a request
+                                       presented from the first cycle after release on waits for that and is
+                                       then served normally.
+AXI request accepted, then rst_n low   the response is still given, with SLVERR; a write may or may not have
+                                       reached the register before the reset, which then clears it anyway
+axi_rst_n low                          every AXI output low (no valid, no ready); a request in progress is
+                                       ended without a response. The core, the registers and the traffic on
+                                       the data ports go on unchanged.
+axi_rst_n released                     a request presented from the first axi_clk cycle after release on is
+                                       accepted within 4 axi_clk cycles, if the core is out of reset, and
+                                       served normally
+=====================================  ============================================================
+
+A write that was accepted before axi_rst_n fell either took full effect or
+none. A register never holds a mix of old and new bits.

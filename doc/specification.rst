@@ -1,0 +1,200 @@
+dseq specification
+==================
+
+dseq is the blind equalizer and carrier-recovery block of a DOCSIS 3.0
+downstream receiver. It serves up to eight bonded channels, each 64-QAM at
+5.056941 Msym/s or 256-QAM at 5.360537 Msym/s, in one pipeline shared in a
+fixed round robin. Samples arrive from the channelizer on the west edge at two
+samples per symbol, equalized soft symbols and hard decisions leave for the
+Annex B FEC on the east edge, and the registers are reached over AXI4-Lite on
+the north edge. The block is one hard macro in IHP SG13G2, closed at 150 MHz
+with twelve RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs.
+
+The ports and registers, and everything that can be observed at them, are
+given in the interface description (dseq interface, all sections). This
+document gives the algorithm, its number formats, the schedule and the
+physical plan.
+
+Algorithm
+---------
+
+Each channel runs the same algorithm on its own state. Symbol n of channel c
+is computed from sample pair n of that channel and from the state left by
+symbol n-1 of the same channel. Slots of other channels and bubbles in
+between have no effect on it.
+
+Window
+~~~~~~
+
+A sample pair carries two complex samples. Bits 23:0 hold the earlier sample
+(A) and bits 47:24 the later one (B). In each sample, bits 11:0 are I and
+bits 23:12 are Q, both signed 12-bit with the binary point after the sign
+(one unit is 2^-11).
+
+The window of symbol n holds the last 16 samples of the channel, newest first:
+
+=========  ======================
+index k    sample
+=========  ======================
+2j         B of pair n-j (j = 0 to 7)
+2j+1       A of pair n-j (j = 0 to 7)
+=========  ======================
+
+x_k(n) is the sample at index k. The update of symbol n also needs the window
+of symbol n-1, x_k(n-1), which equals x_(k+2)(n) for k up to 13. For k = 14
+and 15 it is pair n-8, which the block keeps per channel for that purpose.
+Samples from before the channel's last restart read as zero.
+
+Sections
+~~~~~~~~
+
+The feedforward section has 16 complex taps w_0 to w_15, applied to x_0 to
+x_15. The feedback section has 8 complex taps b_0 to b_7, applied to the
+decision history dh_k(n) = d_eq(n-1-k), k = 0 to 7, where d_eq is the
+decision rotated into the equalizer frame (below). History from before the
+restart reads as zero.
+
+Taps are signed 16-bit with two integer bits (one unit is 2^-14, so 1.0 is
+16384). After a restart, w_7 is 1.0 + 0j and every other tap is zero. Tap 7
+is sample A of pair n-3, so a channel whose symbol peak falls on sample A has
+a delay of three symbols through the equalizer.
+
+Configuration
+~~~~~~~~~~~~~
+
+Each channel has its own configuration register (CHAN_CFG). The block takes a
+snapshot of it when it issues the channel's slot, and the whole symbol uses
+that snapshot. A symbol therefore uses the configuration that was in the
+register when its slot was issued. The fields are:
+
+========  ==================================================================
+name      meaning
+========  ==================================================================
+mode      0: constant modulus (CM); 1: decision directed (DD)
+qam       0: 64-QAM; 1: 256-QAM
+mu_ff     feedforward step as a right shift, 6 to 15 (step 2^-mu_ff)
+mu_fb     feedback step as a right shift, 6 to 15
+kp        carrier loop proportional gain as a right shift, 0 to 31
+ki        carrier loop integral gain as a right shift, 0 to 31
+========  ==================================================================
+
+mode(n), qam(n) and so on denote the snapshot of symbol n.
+
+Tap update
+~~~~~~~~~~
+
+The taps used by symbol n are computed first, from the error e(n-1) of the
+previous symbol and the configuration snapshot stored with it:
+
+* w_k(n) = sat16(w_k(n-1) + rhaz(e(n-1) * conj(x_k(n-1)), 9 + mu_ff(n-1)))
+* if mode(n) = CM: b_k(n) = 0
+* if mode(n) = DD and mode(n-1) = DD:
+  b_k(n) = sat16(b_k(n-1) + rhaz(e(n-1) * conj(dh_k(n-1)), 9 + mu_fb(n-1)))
+* if mode(n) = DD and mode(n-1) = CM: b_k(n) = b_k(n-1)
+
+The first symbol after a restart has e(n-1) = 0, so its taps are the initial
+ones. A channel that returns from DD to CM mode without a restart has its
+feedback taps forced to zero from its first CM symbol on.
+
+The complex product p = e * conj(x) is formed at full precision:
+p_re = e_re*x_re + e_im*x_im and p_im = e_im*x_re - e_re*x_im, each product
+16 by 12 bits. e has one unit of 2^-12 and x of 2^-11, so p has one unit of
+2^-23 and the shift 9 + mu brings it to the tap unit 2^-14 times 2^-mu.
+rhaz(p, s) rounds half away from zero: (abs(p) + 2^(s-1)) >> s with the sign
+of p. sat16 saturates to -32768 .. 32767. Real and imaginary parts are
+handled alike and apart.
+
+Filter and equalizer output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every tap product is a full-precision complex product of a 16-bit tap and a
+12-bit operand: re = t_re*v_re - t_im*v_im and im = t_re*v_im + t_im*v_re
+(29 bits, one unit 2^-25). The 24 products of a symbol (16 feedforward on the
+window, 8 feedback on the history) are added in 32-bit two's complement that
+wraps modulo 2^32, so the order of additions does not matter. The sum s,
+read as a signed 32-bit value, gives the equalizer output
+
+  y = sat16(rtz(s, 13))
+
+where rtz(s, 13) is s / 2^13 rounded toward zero (computed on the integer
+value, so -2^31 gives -2^18). y has one unit of 2^-12.
+
+Carrier phase and rotations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a 24-bit phase theta (one unit is 2^-24 of a turn) and a
+24-bit frequency register f. The table index is p = theta[23:14], and
+
+  C = floor(2047 * cos(2*pi*p/1024) + 0.5),
+  S = floor(2047 * sin(2*pi*p/1024) + 0.5),
+
+evaluated in IEEE double precision, each a signed 12-bit value (one unit
+2^-11).
+
+The rotations use round-half-up shifts, rhu(v, s) = (v + 2^(s-1)) >> s with
+an arithmetic shift:
+
+* derotation: z_re = sat16(rhu(y_re*C + y_im*S, 11)),
+  z_im = sat16(rhu(y_im*C - y_re*S, 11)). z has one unit of 2^-12.
+* error back into the equalizer frame: e_re = sat16(rhu(u_re*C - u_im*S, 11)),
+  e_im = sat16(rhu(u_re*S + u_im*C, 11)), where u is the decision error.
+* decision into the equalizer frame: d_eq_re = sat12(rhu(d_re*C - d_im*S, 12)),
+  d_eq_im = sat12(rhu(d_re*S + d_im*C, 12)). d_eq has one unit of 2^-11,
+  the same format as a sample.
+
+Slicer
+~~~~~~
+
+For 64-QAM, q = floor(z / 512) clamped to -4 .. 3 and d = 512*q + 256. For
+256-QAM, q = floor(z / 256) clamped to -8 .. 7 and d = 256*q + 128. This is
+done for the real and imaginary parts apart. The decision index is q + 4
+(64-QAM) or q + 8 (256-QAM), and the decision byte is {index_re[3:0],
+index_im[3:0]}. At these scales 64-QAM symbols lie at odd multiples of 1/16
+and 256-QAM symbols at odd multiples of 1/32.
+
+Errors
+~~~~~~
+
+The decision-directed error is u = sat16(d - z) in the derotated frame,
+rotated back into the equalizer frame as above.
+
+The constant-modulus error is formed on y, so it needs no rotation:
+
+* m = (y_re^2 + y_im^2) >> 8 (one unit 2^-16)
+* g = R2 - m, with R2 = 14848 for 64-QAM and 15181 for 256-QAM
+* e_re = sat16(rhu(y_re * g, 16)), e_im = sat16(rhu(y_im * g, 16))
+
+R2 is E|a|^4 / E|a|^2 of the constellation at the slicer's scale, in units
+of 2^-16 (58/256 and 237.2/1024).
+
+The stored error e(n) is the constant-modulus error if mode(n) = CM and the
+rotated decision-directed error if mode(n) = DD. It is stored with mode(n),
+mu_ff(n) and mu_fb(n) for the update of symbol n+1.
+
+Carrier loop
+~~~~~~~~~~~~
+
+The phase detector is pd = z_im*d_re - z_re*d_im. If mode(n) = DD:
+
+* f(n+1) = f(n) + (pd >> ki(n))
+* theta(n+1) = theta(n) + f(n+1) + (pd >> kp(n))
+
+with arithmetic shifts and every sum modulo 2^24. If mode(n) = CM, theta and
+f are unchanged. A restart sets both to zero.
+
+Outputs
+~~~~~~~
+
+Symbol n of channel c leaves with soft I = z_re, soft Q = z_im, the decision
+byte, and tag c. Each channel's symbols leave in order, one for each sample
+pair that the channel took.
+
+Restart
+~~~~~~~
+
+A restart of channel c sets every tap to its initial value, clears the
+window, the kept pair, the stored error, the decision history, theta and f,
+and sets the stored mode to CM. The next symbol of the channel is symbol 0.
+Releasing the core reset restarts every channel, and enabling a channel
+restarts it. A restart uses one slot of the channel, takes no sample and
+sends no symbol.
