@@ -198,3 +198,46 @@ and sets the stored mode to CM. The next symbol of the channel is symbol 0.
 Releasing the core reset restarts every channel, and enabling a channel
 restarts it. A restart uses one slot of the channel, takes no sample and
 sends no symbol.
+
+Schedule
+--------
+
+The parameter LANES sets the number of tap lanes. The release is built at
+LANES = 8. LANES = 4 is a derivative that must elaborate and pass a short RTL
+run. Any other value stops the elaboration, because only 4 and 8 let every
+group of taps hold taps of one section, and the twelve SRAMs fit only 8.
+
+A round is 24 clk cycles. Channel c (c below LANES) owns the slot of cycles
+(24/LANES)c to (24/LANES)c + 24/LANES - 1 of every round. In each cycle of its
+slot a lane handles one tap:
+
+=======  ==============================  ===============================
+cycle    LANES = 8, lane l               LANES = 4, lane l
+=======  ==============================  ===============================
+0        feedforward tap l + 8           feedforward tap l + 12
+1        feedforward tap l               feedforward tap l + 8
+2        feedback tap l                  feedforward tap l + 4
+3                                        feedforward tap l
+4                                        feedback tap l + 4
+5                                        feedback tap l
+=======  ==============================  ===============================
+
+Issue control decides each slot once, a cycle ahead of the window write: the
+slot carries a symbol if the channel is enabled, its FIFO holds a pair and an
+output credit is free, and it carries a restart if one is pending. Otherwise
+it is a bubble. The decision and a snapshot of the channel's configuration
+travel with the slot, so nothing later can change it. A bubble changes no
+state.
+
+At LANES = 8 the block delivers one symbol every 3 cycles, 50 Msym/s at
+150 MHz, against the 42.9 Msym/s of eight 256-QAM channels (8 x 5.360537).
+Each channel gets 6.25 Msym/s against its 5.36.
+
+Output credits
+~~~~~~~~~~~~~~
+
+The output path holds 18 symbols: a 16-entry FIFO and the two-entry output
+stage. Issue control starts with 18 credits, takes one for each symbol slot
+and gets one back, through a register, for each symbol taken at the FEC port.
+fec_ready therefore reaches only the output stage, and the pipeline never
+stalls.

@@ -1,0 +1,150 @@
+dseq design review
+==================
+
+The plan was reviewed before design work by reading it against the
+requirements, with concrete cases worked step by step. A second reading of
+the plan added two cases (S1 and S2). Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Bench runs are named by their plusargs (``test=NAME``). Where the covering
+test is not yet run or not yet passing, the status column says so, and
+signoff/pending lists it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R1
+     - At LANES = 4 a tap write three cycles after its read meets the read of
+       another group in the same single-port bank, and the loop has no spare
+       cycle.
+     - serious
+     - The write comes 24/LANES cycles after its read. The SRAM wrapper
+       asserts that a read and a write never meet. The loop at LANES = 8 is
+       held to 21 cycles.
+     - LANES = 4 run (``make sim-lanes4``) with the wrapper assertion, and the
+       loop assertion at the error store in every bench run
+     - open
+   * - R2
+     - With every tap cleared, y = 0 and the constant-modulus error stays 0 for
+       good. A re-enabled channel resumes with stale state.
+     - serious
+     - A restart that travels with the slot writes the initial taps (w_7 =
+       1.0) and clears the channel's other state. Core reset release and
+       channel enable both use it.
+     - ``test=acquire``, ``test=restart``
+     - open
+   * - R3
+     - A pair for a disabled or absent channel fills its FIFO and blocks the
+       shared sample port for every channel.
+     - serious
+     - Such pairs are accepted, dropped and counted per tag. Disabling a
+       channel flushes its FIFO.
+     - ``test=mixed``, LANES = 4 run with a pair tagged 6
+     - open
+   * - R4
+     - A reset asserted asynchronously in one domain reaches flops of the
+       other domain inside their setup window, so a register takes a mix of
+       old and new bits, or an address is taken and never answered.
+     - serious
+     - Each reset is brought into both domains. Flops that feed the other
+       domain are reset through a synchronizer whose assertion is clocked
+       too (S2). A transfer caught by a core reset completes with SLVERR.
+       Reset ports are bounded by set_max_delay.
+     - ``test=core_reset``, ``test=axi_reset``
+     - open
+   * - R5
+     - scan_en held constant in both modes leaves its tree untimed.
+     - serious
+     - Shift mode holds only scan_mode. scan_en is a timed input under the
+       8.0 ns budget and the flow leaves it free.
+     - shift-mode constraints; sign-off item constrained in both modes
+     - open
+   * - R6
+     - The locked limits carry neither the 3.0 ns insertion delay nor a tight
+       cell ceiling.
+     - serious
+     - No change to the limits. The project's own script measures insertion
+       delay over every sink of both clocks. The cell count is recorded at
+       the first synthesis against the 140,000-cell trigger.
+     - cell count in runs/; insertion-delay script after the clock tree
+     - open
+   * - R7
+     - Group 1 cannot update taps 6 and 7 from its own read, because their
+       previous samples are in pair 4.
+     - minor
+     - Pair 4 is held one cycle in the spine, so each group sees five pairs.
+     - ``test=directed``
+     - open
+   * - R8
+     - The window advances before the visit is decided, so a disable at the
+       slot's start loses a symbol.
+     - minor
+     - The whole slot is decided once at issue, before the window write.
+     - ``test=enable_offsets``
+     - open
+   * - R9
+     - A mode switch lets one update mix two symbols' configurations.
+     - minor
+     - The stored error carries its symbol's mode and steps. A configuration
+       write takes effect from the first slot issued after it.
+     - ``test=switch``
+     - open
+   * - R10
+     - 32-bit sums can overflow, and a tree adds in another order than a
+       serial model.
+     - minor
+     - Every 32-bit sum wraps modulo 2^32, so the order does not matter.
+     - ``test=directed``
+     - open
+   * - R11
+     - The throughput figure depends on the source and on pipeline fill.
+     - minor
+     - The workload supplies one pair per channel each round in channel order,
+       and the figure is taken between outputs over whole rounds.
+     - ``test=workload`` (FIGURE cycles_per_symbol)
+     - open
+   * - R12
+     - SRAM figures taken from the best table entry and the wrong corner.
+     - minor
+     - Read data goes straight into flops. The SRAM clock lead is scripted in
+       the clock-tree stage, and hold is repaired at the slow corner.
+     - setup and hold reports to the SRAM pins after placement and after the
+       clock tree
+     - open
+   * - R13
+     - LANES = 6 is refused although the requirements accept 4 to 8.
+     - minor
+     - None. Mixed groups need a per-lane choice of operand and step, and the
+       twelve SRAMs fix the release at 8.
+     - elaboration stops on LANES = 6
+     - open
+   * - R14
+     - The hardened-tile fallback did not split the 3% drop.
+     - minor
+     - 1% for the tile and 2% for dseq if the fallback is taken.
+     - static drop at both levels in that case
+     - not taken
+   * - S1
+     - A channel returned from decision-directed to constant-modulus mode
+       without a restart keeps its feedback taps, which can block
+       reacquisition.
+     - serious
+     - In every symbol whose own mode is CM the lanes use and write zero for
+       all feedback taps (dseq specification, section Tap update).
+     - ``test=switch`` (switch back without a restart)
+     - open
+   * - S2
+     - A synchronous reset of crossing flops driven by a synchronizer with
+       asynchronous assertion still asserts inside their setup window.
+     - serious
+     - A second synchronizer with clocked assertion and release resets every
+       flop that feeds the other domain and the logic feeding it. The reset
+       pulse is at least 4 axi_clk cycles.
+     - ``test=core_reset``, ``test=axi_reset``
+     - open
