@@ -107,9 +107,11 @@ address        name     access  fields
 0x080 + 4c     DROPS    RO      15:0 pairs dropped with tag c, saturating at 65535
 =============  =======  ======  ======================================================
 
-c runs from 0 to 7. Enable bits, CHAN_CFG and DROPS of channels at or above
-LANES read as zero and ignore writes; their DROPS count still counts at
-LANES = 4, where tags 4 to 7 are dropped.
+c runs from 0 to 7. Enable bits and CHAN_CFG of channels at or above LANES
+read as zero and ignore writes. DROPS exists for all eight tags, so at
+LANES = 4 the pairs tagged 4 to 7, which are always dropped, are counted
+there. PARAMS[23:16] gives the number of tap SRAMs, which equals LANES.
+Address bits 1:0 are ignored.
 
 CHAN_CFG resets to mode CM, 64-QAM, mu_ff 10, mu_fb 12, kp 4, ki 12
 (32'h0C04_0CA0). A written step below 6 is stored as 6. Every register
@@ -123,6 +125,8 @@ Setting an enable bit restarts the channel at its next slot: its taps return
 to their initial values and all its history is cleared (specification,
 section Restart). The restart slot takes no pair and sends no symbol.
 Clearing an enable bit empties the channel's FIFO and stops its slots. A pair
+of that channel waiting inside the block when the bit clears is dropped and
+counted. A pair
 for that channel accepted after the B response of the write that set the bit
 is kept. A pair accepted before the write's data transfer is dropped. Between
 the two the outcome for each pair is either, but it is one of the two.
@@ -142,7 +146,9 @@ Ordering of AXI requests
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slave handles one request at a time. When a write (address and data) and
-a read are both waiting, the write is served first. A read returns the value
+a read are both waiting, the write is served first. A read address is taken
+only after an axi_clk cycle in which neither write channel is valid, so a
+master that keeps writing back to back delays its reads. A read returns the value
 after every write whose B response was sent before the read's address was
 accepted. The slave takes a new address only after the response of the
 previous request has been accepted. Address and data of a write may arrive in
@@ -159,20 +165,29 @@ held low for at least 4 axi_clk cycles.
 =====================================  ============================================================
 case                                   outcome
 =====================================  ============================================================
-rst_n low                              smp_ready low, fec_valid low, s_axi_awready, wready and arready low.
-                                       Symbols and pairs in the block are lost. Registers return to reset values.
-rst_n released                         every channel restarts. smp_ready rises within 100 clk cycles and the
-                                       slave accepts requests again within 100 clk cycles. A pair or a request
-                                       presented from the first cycle after release on waits for that and is
-                                       then served normally.
-AXI request accepted, then rst_n low   the response is still given, with SLVERR; a write may or may not have
-                                       reached the register before the reset, which then clears it anyway
-axi_rst_n low                          every AXI output low (no valid, no ready); a request in progress is
-                                       ended without a response. The core, the registers and the traffic on
-                                       the data ports go on unchanged.
-axi_rst_n released                     a request presented from the first axi_clk cycle after release on is
-                                       accepted within 4 axi_clk cycles, if the core is out of reset, and
-                                       served normally
+rst_n low                              smp_ready and fec_valid low at once. s_axi_awready, wready and
+                                       arready fall within 3 axi_clk cycles, because they are driven
+                                       from flops that are reset through a clocked synchronizer.
+                                       Symbols and pairs in the block are lost. Registers return to
+                                       their reset values.
+AXI transfer accepted, then rst_n low  the transfer gets its response, with SLVERR if the response is
+                                       presented more than 3 clk cycles after rst_n fell. An earlier
+                                       OKAY means that the write reached the register before the reset
+                                       cleared it. A read served in the cycle in which rst_n falls may
+                                       return inconsistent STATUS or DROPS data.
+write half taken, then rst_n low       when only the address or only the data had been taken, the
+                                       write completes with SLVERR once its other half arrives after
+                                       the restart, and is not applied.
+rst_n released                         every channel restarts. smp_ready rises within 100 clk cycles and
+                                       the slave accepts requests again within 100 clk cycles. A pair or
+                                       a request presented from the first cycle after release on waits
+                                       for that and is then served normally.
+axi_rst_n low                          every AXI output low at once (no valid, no ready). A request in
+                                       progress ends without a response. The core, the registers and
+                                       the traffic on the data ports go on unchanged.
+axi_rst_n released                     a request presented from the first axi_clk cycle after release on
+                                       is accepted within 4 axi_clk cycles, if the core is out of reset,
+                                       and served normally.
 =====================================  ============================================================
 
 A write that was accepted before axi_rst_n fell either took full effect or
