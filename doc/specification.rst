@@ -174,13 +174,20 @@ mu_ff(n) and mu_fb(n) for the update of symbol n+1.
 Carrier loop
 ~~~~~~~~~~~~
 
-The phase detector is pd = z_im*d_re - z_re*d_im. If mode(n) = DD:
+The phase detector is pd = z_im*d_re - z_re*d_im, kept at full width. In
+every symbol, in either mode:
 
 * f(n+1) = f(n) + (pd >> ki(n))
 * theta(n+1) = theta(n) + f(n+1) + (pd >> kp(n))
 
-with arithmetic shifts and every sum modulo 2^24. If mode(n) = CM, theta and
-f are unchanged. A restart sets both to zero.
+with arithmetic shifts and every sum modulo 2^24. A restart sets both to
+zero. The loop runs during constant-modulus acquisition too, because a loop
+that starts only at the switch to decision-directed mode can settle about 10
+degrees off together with the taps on 256-QAM. Note that the shift rounds pd
+down, which biases f by about half a unit per symbol, so ki above 13 drives f
+away from the offset instead of toward it.
+
+The decision history takes d_eq(n) in both modes.
 
 Outputs
 ~~~~~~~
