@@ -248,3 +248,68 @@ stage. Issue control starts with 18 credits, takes one for each symbol slot
 and gets one back, through a register, for each symbol taken at the FEC port.
 fec_ready therefore reaches only the output stage, and the pipeline never
 stalls.
+
+Pipeline and loop budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles count from the slot's issue cycle. Group g (0 to 24/LANES - 1) runs
+g cycles behind group 0. At LANES = 4 every stage from the accumulation on
+is three cycles later.
+
+======  ==============================================================
+cycle   stage
+======  ==============================================================
+0       slot decision and configuration snapshot, FIFO pop
+1       window write of the new pair
+2, 3    window reads of pairs 4 to 7, then 0 to 3
+4, 5    rotation and masking into the spine registers, kept pair
+4+g     error store read into the spine register
+5+g     operand select at the tile edge
+7+g     lane registers, tap read, update product (first stage)
+8+g     update product (second stage)
+9+g     updated tap, rounded and saturated
+10+g    tap write-back, filter product (first stage)
+11+g    filter product (second stage)
+12+g    accumulation
+15      tile sum
+16      transport to the spine
+17      sum of the four tiles
+18      rounding toward zero and saturation to y, table lookup
+19, 20  derotation to z, constant-modulus squares
+21      slicer, d - z, decision byte, constant-modulus gap
+22      symbol to the output FIFO, error rotations, phase detector
+23      error store and decision history written
+24      phase and frequency written
+======  ==============================================================
+
+The error of a symbol is written at cycle 23 and read for the channel's next
+slot at cycle 24 + 4, so it reaches the lanes' update stage 20 cycles after
+that stage used the previous error. LANES = 4 takes 23 cycles, within the
+24-cycle round. The phase written at cycle 24 is read at the next slot's
+cycle 18. An assertion at the error store checks in simulation that every
+slot reads the error of its channel's previous symbol.
+
+The latency from the FIFO pop to the output FIFO is 22 cycles at LANES = 8
+and 25 at LANES = 4.
+
+Memories
+--------
+
+Every SRAM is RM_IHPSG13_1P_64x64_c2_bm_bist (784.48 by 64.36 um), behind
+the wrapper dseq_sram_64x64, which ties the BIST inputs off and A_DLY to 1.
+Its read data reaches the output up to 5.22 ns after the clock at the slow
+corner, so the data goes straight into flops, and its inputs come straight
+from flops.
+
+=====================================  =====  =========================================
+instance                               count  contents
+=====================================  =====  =========================================
+u_core.u_win_mem_0 to 3                4      window pairs, pair m in SRAM m mod 4, 16 words
+u_core.u_tile[k].u_tap_mem_even        4      taps of lanes 2k and 2k+1, even channels
+u_core.u_tile[k].u_tap_mem_odd         4      the same for odd channels
+=====================================  =====  =========================================
+
+A tap word holds two complex taps of 32 bits, lane 2k in bits 31:0. A bank is
+read in its own parity's slots and written back 24/LANES cycles after each
+read, in a slot of the other parity, so a read and a write never meet. The
+wrapper asserts this in simulation.
