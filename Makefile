@@ -1,0 +1,99 @@
+include tools/tools.mk
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS ?= 8
+export BUILD_DIR := build/dseq
+
+RTL := $(sort $(wildcard rtl/*.v))
+LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
+
+.PHONY: all synth floorplan place picture early check clean FORCE
+.SECONDEXPANSION:
+.DEFAULT_GOAL := all
+
+all: place picture
+
+synth: $(BUILD_DIR)/synth/synth.v
+floorplan: $(BUILD_DIR)/5_power_grid.odb
+place: $(BUILD_DIR)/place.def
+picture: $(BUILD_DIR)/place.png
+
+# content stamps
+# a stamp holds a hash of a step's inputs and is rewritten only when that hash changes, so a step is
+# redone when the content of its inputs changes, whatever their dates
+$(BUILD_DIR)/stamps/%.sha256: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run a step with its log, and show the end of the log if it fails
+run = @mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports; \
+	start=$$(date +%s); \
+	$(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/logs/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+
+# SRAM timing views
+# the kit's SRAM Liberty gives the A_DOUT load limit as 6.4e-14 in a library whose unit is the picofarad,
+# so every load breaks it and repair buffers each read output. the build reads a copy with the 0.064 pF
+# that the delay tables reach.
+SRAM_LIBS := $(addprefix $(BUILD_DIR)/kit/RM_IHPSG13_1P_64x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib)
+$(BUILD_DIR)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# synthesis
+inputs_synth = $(RTL) $(SRAM_LIBS) tools/synth.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD_DIR)/synth/synth.v: $(BUILD_DIR)/stamps/synth.sha256
+	@mkdir -p $(BUILD_DIR)/synth
+	$(call run,$(call synthesize,$(BUILD_DIR)/synth,$(RTL)),synth)
+
+# layout through detailed placement, one database a stage
+inputs_1_floorplan = $(BUILD_DIR)/synth/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/stamps/1_floorplan.sha256
+	$(call run,$(call layout_stage,flow/floorplan.tcl),1_floorplan)
+
+inputs_2_scan_swap = $(BUILD_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/2_scan_swap.odb: $(BUILD_DIR)/stamps/2_scan_swap.sha256
+	$(call run,$(call layout_stage,flow/scan_swap.tcl),2_scan_swap)
+
+inputs_3_macros = $(BUILD_DIR)/2_scan_swap.odb flow/macros.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/3_macros.odb: $(BUILD_DIR)/stamps/3_macros.sha256
+	$(call run,$(call layout_stage,flow/macros.tcl),3_macros)
+
+inputs_4_regions = $(BUILD_DIR)/3_macros.odb flow/regions.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/4_regions.odb: $(BUILD_DIR)/stamps/4_regions.sha256
+	$(call run,$(call layout_stage,flow/regions.tcl),4_regions)
+
+inputs_5_power_grid = $(BUILD_DIR)/4_regions.odb flow/power_grid.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/5_power_grid.odb: $(BUILD_DIR)/stamps/5_power_grid.sha256
+	$(call run,$(call layout_stage,flow/power_grid.tcl),5_power_grid)
+
+inputs_6_global_place = $(BUILD_DIR)/5_power_grid.odb flow/global_place.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/6_global_place.odb: $(BUILD_DIR)/stamps/6_global_place.sha256
+	$(call run,$(call layout_stage,flow/global_place.tcl),6_global_place)
+
+inputs_7_scan_stitch = $(BUILD_DIR)/6_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/7_scan_stitch.odb: $(BUILD_DIR)/stamps/7_scan_stitch.sha256
+	$(call run,$(call layout_stage,flow/scan_stitch.tcl),7_scan_stitch)
+
+inputs_8_place = $(BUILD_DIR)/7_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/8_place.odb: $(BUILD_DIR)/stamps/8_place.sha256
+	$(call run,$(call layout_stage,flow/detail_place.tcl),8_place)
+
+$(BUILD_DIR)/place.def: $(BUILD_DIR)/8_place.odb
+	@test -f $@
+
+inputs_picture = $(BUILD_DIR)/place.def flow/picture.tcl flow/settings.tcl
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/stamps/picture.sha256
+	$(call run,$(call draw,flow/picture.tcl),picture)
+
+# checks
+early: $(BUILD_DIR)/place.def
+	signoff run signoff/dseq.toml --early $(BUILD_DIR)/place.def -j $(THREADS) --out build/signoff/dseq.early
+
+check: $(BUILD_DIR)/place.def
+	python3 scripts/check_floorplan.py $(BUILD_DIR) flow/settings.tcl
+
+clean:
+	rm -rf $(BUILD_DIR) build/signoff/dseq.early
