@@ -313,3 +313,115 @@ A tap word holds two complex taps of 32 bits, lane 2k in bits 31:0. A bank is
 read in its own parity's slots and written back 24/LANES cycles after each
 read, in a slot of the other parity, so a read and a write never meet. The
 wrapper asserts this in simulation.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as it is tall, sized for 62%
+starting utilization. Starting utilization is the area of the cells that
+enter placement, counted as scan flops and with one tie cell for each tied
+pin, plus the SRAMs, over the core area. The floorplan stage computes it from
+the synthesized netlist. The first synthesis gave:
+
+========================  ===============
+quantity                  value
+========================  ===============
+cells after synthesis     124,510
+standard-cell area        2,145,076 um2
+SRAM area (12 x 50,489)   605,870 um2
+core area at 62%          4,436,000 um2
+core                      2492.64 x 1780.38 um
+die                       2512.80 x 1803.06 um
+starting utilization      61.99%
+========================  ===============
+
+The standard-cell area is 43% above the plan's estimate of 1.5 mm2, so the
+core is 14% wider and taller than the plan's 2180 by 1560 um.
+
+Every transfer between units runs east and west, so the SRAMs stand in two
+columns, one SRAM wide (784.48 um), flush with the west and east core edges,
+with the spine between them. From south to north a column holds the tap pair
+of its south tile, the two window SRAMs around the window channel, and the tap
+pair of its north tile. Orientation R0 puts an SRAM's pins on its south edge
+and MX on its north edge, so each tap SRAM faces its tile and each window SRAM
+faces the channel, and the backs of each pair meet with a 4 um gap. The pins
+keep 10 um of placement clear in front of them.
+
+Tile k (lanes 2k and 2k+1, with the flops and ties of its two tap SRAMs) is a
+placement region between its two tap SRAMs, found by instance name
+(u_core.u_tile[k]). A tile is as tall as its cells need at the mean density of
+the free core, and the channel takes the rest of the column. Because the
+tiles hold more cells than a column width takes, their regions widen into the
+spine, and the spine keeps at least 500 um between them. The spine is 923 um
+wide between the columns. The read-data flops of every SRAM are placed just
+past its pin keep-out, under the pins, because the 5.2 ns read path leaves
+less than 0.5 ns for wire.
+
+Pins are placed by interface on their edges, on Metal3 on the west and east
+edges and Metal2 on the north and south edges: the sample port on the west
+edge and the FEC port on the east edge, both within the window channel, the
+AXI port with axi_clk and axi_rst_n on the north edge over the spine, and clk,
+rst_n and the scan ports on the south edge over the spine.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 followpins on every row join TopMetal1 straps (6 um wide, 75.6 um
+pitch) that run north and south over the whole core and carry the block's
+supply pins. Metal5 straps run east and west over every SRAM and cross its
+Metal4 supply pins. TopMetal2 is left to the chip. Signals use Metal1 to
+Metal5.
+
+Clocks and resets
+-----------------
+
+clk (6.666 ns) and axi_clk (13.332 ns) come from one source outside the
+block, axi_clk divided by two with its rising edges on rising edges of clk.
+Paths between them are timed as synchronous paths of one clk period. The
+registers meet in a toggle handshake: a request from the AXI side is served
+on the next clk edge and answered on the next axi_clk edge.
+
+rst_n and axi_rst_n are asynchronous inputs, each taken into both clock
+domains. Flops that feed the other domain, and the logic that feeds them, are
+reset through a synchronizer whose assertion and release are both clocked
+(dseq_reset_sync_clocked), so that no reset edge arrives inside their setup
+window. All other flops use asynchronous assertion and synchronous release
+(dseq_reset_sync). scan_mode bypasses every synchronizer so that the tester
+controls the resets. The reset ports are bounded by a maximum delay of one
+clk period in functional mode and 8.0 ns in shift mode.
+
+Constraints
+~~~~~~~~~~~
+
+=========  ==========================================================
+mode       constraints
+=========  ==========================================================
+func       clk 6.666 ns, axi_clk 13.332 ns, scan_en = 0, scan_mode = 0
+shift      clk and axi_clk 40 ns, scan_mode = 1, scan_en timed
+=========  ==========================================================
+
+Uncertainty is 0.2 ns for setup and 0.05 ns for hold, and derates are 5%
+early and late on cells and nets. Port budgets count from the mean clock
+arrival at the registers:
+
+=================  ========  =========  ===========
+ports              clock     input      output
+=================  ========  =========  ===========
+smp_*              clk       3.0 ns     3.0 ns
+fec_*              clk       4.33 ns    4.33 ns
+s_axi_*            axi_clk   6.7 ns     6.7 ns
+scan_* (shift)     clk       8.0 ns     8.0 ns
+=================  ========  =========  ===========
+
+Every port is driven by sg13g2_buf_4 and loaded with 20 fF. Inside the block
+this leaves 3.47 ns for the sample inputs, 2.14 ns for fec_ready and the
+symbol outputs, and 6.43 ns for AXI, before OCV and uncertainty.
+
+Scan
+~~~~
+
+Every flop is a scan flop. The chains are stitched by location after global
+placement into eight chains of 1977 or 1978 flops, with a lockup latch
+(sg13g2_dllrq_1) where a chain passes from axi_clk to clk, and no chain ends
+on a synchronizer's first stage. The SRAMs are not on the chains. The clock
+gates take scan_en on their test enable.
