@@ -29,21 +29,46 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
-    {"port": "axi_clk", "period_ns": 13.332, "target_ns": 13.332}
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 13.332,
+      "target_ns": 13.332
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dseq_tb",
-    "files": ["tb/dseq_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/dseq_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=mixed +seed=2",
       "+test=switch +seed=3",
       "+test=acquire",
@@ -56,9 +81,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dseq_model.py",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_symbol", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_symbol",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

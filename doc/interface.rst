@@ -124,9 +124,10 @@ Enable and restart
 Setting an enable bit restarts the channel at its next slot: its taps return
 to their initial values and all its history is cleared (specification,
 section Restart). The restart slot takes no pair and sends no symbol.
-Clearing an enable bit empties the channel's FIFO and stops its slots. A pair
-of that channel waiting inside the block when the bit clears is dropped and
-counted. A pair
+Clearing an enable bit empties the channel's FIFO and stops its slots. Every
+pair of that channel waiting inside the block when the bit clears, in its
+FIFO or at the port, is dropped and counted, so each accepted pair gives
+either one symbol or one count in DROPS. A pair
 for that channel accepted after the B response of the write that set the bit
 is kept. A pair accepted before the write's data transfer is dropped. Between
 the two the outcome for each pair is either, but it is one of the two.
@@ -138,9 +139,11 @@ Configuration timing
 A CHAN_CFG write reaches the channel's slots no later than its B response.
 A symbol uses the configuration present when its slot is issued, and a
 channel's slot is issued only once its pair is in the FIFO. A pair accepted
-after the B response therefore gives a symbol under the new configuration,
-and a pair that was in the FIFO before the write's data transfer gives one
-under the old configuration.
+after the B response therefore gives a symbol under the new configuration. A
+pair that is still waiting in the FIFO while the write is made (behind
+backpressure, say) can give a symbol under either configuration, so software
+that needs the change at a known symbol stops the channel's pairs and waits
+for its last symbol before it writes.
 
 Ordering of AXI requests
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -178,6 +178,7 @@ module dseq_core #(
 
     dseq_sram_64x64 u_win_mem_0 (
         .clk          (clk),
+        .rst_n        (rst_n),
         .enable       (window_enable[0]),
         .write_enable (window_write_enable[0]),
         .read_enable  (window_read_enable[0]),
@@ -189,6 +190,7 @@ module dseq_core #(
 
     dseq_sram_64x64 u_win_mem_1 (
         .clk          (clk),
+        .rst_n        (rst_n),
         .enable       (window_enable[1]),
         .write_enable (window_write_enable[1]),
         .read_enable  (window_read_enable[1]),
@@ -200,6 +202,7 @@ module dseq_core #(
 
     dseq_sram_64x64 u_win_mem_2 (
         .clk          (clk),
+        .rst_n        (rst_n),
         .enable       (window_enable[2]),
         .write_enable (window_write_enable[2]),
         .read_enable  (window_read_enable[2]),
@@ -211,6 +214,7 @@ module dseq_core #(
 
     dseq_sram_64x64 u_win_mem_3 (
         .clk          (clk),
+        .rst_n        (rst_n),
         .enable       (window_enable[3]),
         .write_enable (window_write_enable[3]),
         .read_enable  (window_read_enable[3]),
@@ -423,6 +427,7 @@ module dseq_core #(
 
             dseq_sram_64x64 u_tap_mem_even (
                 .clk          (clk),
+                .rst_n        (rst_n),
                 .enable       (even_enable),
                 .write_enable (even_write_enable),
                 .read_enable  (even_read_enable),
@@ -434,6 +439,7 @@ module dseq_core #(
 
             dseq_sram_64x64 u_tap_mem_odd (
                 .clk          (clk),
+                .rst_n        (rst_n),
                 .enable       (odd_enable),
                 .write_enable (odd_write_enable),
                 .read_enable  (odd_read_enable),

@@ -27,6 +27,7 @@ module dseq_input_buffer #(
 
     wire [7:0] enable_all;
     wire [7:0] fifo_full;
+    wire [3*8-1:0] flushed;
 
     wire take = smp_valid & smp_ready;
     wire port_drop = ~enable_all[port_chan];
@@ -109,12 +110,14 @@ module dseq_input_buffer #(
 
                 assign enable_all[channel] = enable[channel];
                 assign fifo_full[channel] = count[2];
+                assign flushed[3*channel +: 3] = enable[channel] ? 3'd0 : count;
                 assign fifo_valid[channel] = (count != 3'd0) & enable[channel];
                 assign fifo_nonempty[channel] = count != 3'd0;
                 assign fifo_data[48*channel +: 48] = words[48*read_pointer +: 48];
             end else begin : g_absent
                 assign enable_all[channel] = 1'b0;
                 assign fifo_full[channel] = 1'b0;
+                assign flushed[3*channel +: 3] = 3'd0;
             end
         end
     endgenerate
@@ -125,13 +128,16 @@ module dseq_input_buffer #(
         for (tag = 0; tag < 8; tag = tag + 1) begin : g_drop
             reg [15:0] count;
 
+            // pairs flushed from a disabled channel's fifo count as dropped too
             wire hit = port_valid & port_drop & (port_chan == tag);
+            wire [2:0] lost = flushed[3*tag +: 3] + {2'd0, hit};
+            wire [16:0] total = {1'b0, count} + {14'd0, lost};
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     count <= 16'd0;
-                end else if (hit & (count != 16'hffff)) begin
-                    count <= count + 16'd1;
+                end else if (lost != 3'd0) begin
+                    count <= total[16] ? 16'hffff : total[15:0];
                 end
             end
 

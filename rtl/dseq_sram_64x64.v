@@ -1,5 +1,6 @@
 module dseq_sram_64x64 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        enable,
     input  wire        write_enable,
     input  wire        read_enable,
@@ -29,9 +30,10 @@ module dseq_sram_64x64 (
         .A_BIST_BM   (64'd0)
     );
 
-    // a read together with a write would be a write-through, which the schedule never needs
+    // a read together with a write would be a write-through, which the schedule never needs.
+    // the enables come from flops without reset, so the check waits for the reset to end.
     always @(posedge clk) begin
-        if (enable) begin
+        if (rst_n && enable) begin
             assert (!(write_enable && read_enable));
         end
     end
