@@ -333,6 +333,16 @@ task automatic register_tests();
 
   simultaneous_requests();
 
+  // test mode bypasses every reset synchronizer, and with both resets high the slave still serves
+  wait_falling();
+  scan_mode = 1'b1;
+  clk_steps(4);
+  check_register(ADDR_ID);
+  check_configuration(1 % LANES, random_word(), 4'hF);
+  wait_falling();
+  scan_mode = 1'b0;
+  clk_steps(4);
+
   // restore, which restarts every enabled channel
   for (int c = 0; c < 8; c++) random_write(config_address(c), saved[c], 4'hF);
   random_write(ADDR_ENABLE, {24'd0, case_enable}, 4'hF);
