@@ -29,7 +29,7 @@ signoff/pending lists it.
        held to 21 cycles.
      - LANES = 4 run (``make sim-lanes4``) with the wrapper assertion, and the
        loop assertion at the error store in every bench run
-     - open
+     - passes: LANES = 4 run and loop assertion in every bench run
    * - R2
      - With every tap cleared, y = 0 and the constant-modulus error stays 0 for
        good. A re-enabled channel resumes with stale state.
@@ -38,7 +38,7 @@ signoff/pending lists it.
        1.0) and clears the channel's other state. Core reset release and
        channel enable both use it.
      - ``test=acquire``, ``test=restart``
-     - open
+     - passes
    * - R3
      - A pair for a disabled or absent channel fills its FIFO and blocks the
        shared sample port for every channel.
@@ -46,7 +46,7 @@ signoff/pending lists it.
      - Such pairs are accepted, dropped and counted per tag. Disabling a
        channel flushes its FIFO.
      - ``test=mixed``, LANES = 4 run with a pair tagged 6
-     - open
+     - passes
    * - R4
      - A reset asserted asynchronously in one domain reaches flops of the
        other domain inside their setup window, so a register takes a mix of
@@ -57,14 +57,14 @@ signoff/pending lists it.
        too (S2). A transfer caught by a core reset completes with SLVERR.
        Reset ports are bounded by set_max_delay.
      - ``test=core_reset``, ``test=axi_reset``
-     - open
+     - passes
    * - R5
      - scan_en held constant in both modes leaves its tree untimed.
      - serious
      - Shift mode holds only scan_mode. scan_en is a timed input under the
        8.0 ns budget and the flow leaves it free.
      - shift-mode constraints; sign-off item constrained in both modes
-     - open
+     - constrained; the sign-off timing run is open
    * - R6
      - The locked limits carry neither the 3.0 ns insertion delay nor a tight
        cell ceiling.
@@ -73,42 +73,42 @@ signoff/pending lists it.
        delay over every sink of both clocks. The cell count is recorded at
        the first synthesis against the 140,000-cell trigger.
      - cell count in runs/; insertion-delay script after the clock tree
-     - open
+     - cell count recorded (124,510); insertion delay open
    * - R7
      - Group 1 cannot update taps 6 and 7 from its own read, because their
        previous samples are in pair 4.
      - minor
      - Pair 4 is held one cycle in the spine, so each group sees five pairs.
      - ``test=directed``
-     - open
+     - passes
    * - R8
      - The window advances before the visit is decided, so a disable at the
        slot's start loses a symbol.
      - minor
      - The whole slot is decided once at issue, before the window write.
      - ``test=enable_offsets``
-     - open
+     - passes
    * - R9
      - A mode switch lets one update mix two symbols' configurations.
      - minor
      - The stored error carries its symbol's mode and steps. A configuration
        write takes effect from the first slot issued after it.
      - ``test=switch``
-     - open
+     - passes
    * - R10
      - 32-bit sums can overflow, and a tree adds in another order than a
        serial model.
      - minor
      - Every 32-bit sum wraps modulo 2^32, so the order does not matter.
      - ``test=directed``
-     - open
+     - open: the largest sum the bench reaches is 3.5% of 2^31, so no committed test shows the wrap
    * - R11
      - The throughput figure depends on the source and on pipeline fill.
      - minor
      - The workload supplies one pair per channel each round in channel order,
        and the figure is taken between outputs over whole rounds.
      - ``test=workload`` (FIGURE cycles_per_symbol)
-     - open
+     - passes: 3.000 cycles per symbol
    * - R12
      - SRAM figures taken from the best table entry and the wrong corner.
      - minor
@@ -123,7 +123,7 @@ signoff/pending lists it.
      - None. Mixed groups need a per-lane choice of operand and step, and the
        twelve SRAMs fix the release at 8.
      - elaboration stops on LANES = 6
-     - open
+     - elaboration stops on LANES = 6 in the simulator and in synthesis; not a committed test
    * - R14
      - The hardened-tile fallback did not split the 3% drop.
      - minor
@@ -138,7 +138,7 @@ signoff/pending lists it.
      - In every symbol whose own mode is CM the lanes use and write zero for
        all feedback taps (dseq specification, section Tap update).
      - ``test=switch`` (switch back without a restart)
-     - open
+     - passes
    * - S2
      - A synchronous reset of crossing flops driven by a synchronizer with
        asynchronous assertion still asserts inside their setup window.
@@ -147,4 +147,4 @@ signoff/pending lists it.
        flop that feeds the other domain and the logic feeding it. The reset
        pulse is at least 4 axi_clk cycles.
      - ``test=core_reset``, ``test=axi_reset``
-     - open
+     - passes
