@@ -8,16 +8,22 @@ export BUILD_DIR := build/dseq
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
-.PHONY: all synth floorplan place picture early check clean FORCE
+.PHONY: all synth floorplan place clock_tree global_route detail_route route gds picture early check flow-check \
+	clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
-all: place picture
+all: route gds picture
 
 synth: $(BUILD_DIR)/synth/synth.v
 floorplan: $(BUILD_DIR)/5_power_grid.odb
 place: $(BUILD_DIR)/place.def
-picture: $(BUILD_DIR)/place.png
+clock_tree: $(BUILD_DIR)/9_clock_tree.odb
+global_route: $(BUILD_DIR)/10_global_route.odb
+detail_route: $(BUILD_DIR)/11_detail_route.odb
+route: $(BUILD_DIR)/final.def
+gds: $(BUILD_DIR)/final.gds
+picture: $(BUILD_DIR)/final.png
 
 # content stamps
 # a stamp holds a hash of a step's inputs and is rewritten only when that hash changes, so a step is
@@ -84,8 +90,39 @@ $(BUILD_DIR)/8_place.odb: $(BUILD_DIR)/stamps/8_place.sha256
 $(BUILD_DIR)/place.def: $(BUILD_DIR)/8_place.odb
 	@test -f $@
 
-inputs_picture = $(BUILD_DIR)/place.def flow/picture.tcl flow/settings.tcl
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/stamps/picture.sha256
+# clock trees, routing and fill
+inputs_9_clock_tree = $(BUILD_DIR)/8_place.odb flow/clock_tree.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/9_clock_tree.odb: $(BUILD_DIR)/stamps/9_clock_tree.sha256
+	$(call run,$(call layout_stage,flow/clock_tree.tcl),9_clock_tree)
+
+inputs_10_global_route = $(BUILD_DIR)/9_clock_tree.odb flow/global_route.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/10_global_route.odb: $(BUILD_DIR)/stamps/10_global_route.sha256
+	$(call run,$(call layout_stage,flow/global_route.tcl),10_global_route)
+
+inputs_11_detail_route = $(BUILD_DIR)/10_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/11_detail_route.odb: $(BUILD_DIR)/stamps/11_detail_route.sha256
+	$(call run,$(call layout_stage,flow/detail_route.tcl),11_detail_route)
+
+inputs_12_fill = $(BUILD_DIR)/11_detail_route.odb flow/fill.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/12_fill.odb: $(BUILD_DIR)/stamps/12_fill.sha256
+	$(call run,$(call layout_stage,flow/fill.tcl),12_fill)
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/12_fill.odb
+	@test -f $@
+
+# GDS from the kit's cell and SRAM layouts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef $(SRAM).lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds $(SRAM).gds)
+inputs_gds = $(BUILD_DIR)/final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds.sha256
+	$(call run,$(call merge_gds,flow/gds.py,-rd def_file=$(BUILD_DIR)/final.def -rd out_file=$@ \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
+		-rd top=dseq),gds)
+
+inputs_picture = $(BUILD_DIR)/final.def flow/picture.tcl flow/settings.tcl
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/stamps/picture.sha256
 	$(call run,$(call draw,flow/picture.tcl),picture)
 
 # checks
@@ -94,6 +131,9 @@ early: $(BUILD_DIR)/place.def
 
 check: $(BUILD_DIR)/place.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) flow/settings.tcl
+
+flow-check: $(BUILD_DIR)/12_fill.odb
+	scripts/flow_check.sh $(BUILD_DIR)/12_fill.odb
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff/dseq.early

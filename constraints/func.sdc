@@ -17,10 +17,14 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::scan_en_free]} {
     # the layout flow leaves scan_en free so that shift paths get hold repair. scan_en changes only at the
-    # shift rate, so its setup paths get four clk cycles, still well inside the shift budget.
-    set_multicycle_path 4 -setup -from [get_ports scan_en]
-    # the hold check of those paths stays at the launching edge
-    set_multicycle_path 3 -hold -from [get_ports scan_en]
+    # shift rate, so its setup paths get four clk cycles (two axi_clk cycles), still well inside the shift
+    # budget.
+    set_multicycle_path 4 -setup -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks axi_clk]
+    # the hold check of those paths stays at the launching edge. it is counted in cycles of the capturing
+    # clock, since the default for hold counts in clk cycles and sets an axi_clk register 20 ns of hold.
+    set_multicycle_path 3 -hold -end -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 1 -hold -end -from [get_ports scan_en] -to [get_clocks axi_clk]
 } else {
     # scan shift is off in functional operation
     set_case_analysis 0 [get_ports scan_en]

@@ -45,5 +45,9 @@ set_output_delay {*}$axi_edge -min 0.0 $axi_outputs
 # with the synchronizers bypassed each reset port drives the reset pins of its whole domain. it stays
 # asynchronous to the shift clock and is bounded by the 8.0 ns budget of the other test ports.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# a reset also reaches the AXI handshake outputs through the bypass and their reset gating. such a path
+# is given the shift cycle less the 8.0 ns input budget, so that after the output budget it keeps the
+# 24 ns that a clocked path from an input to an output has inside the block.
+set_max_delay 32.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] -to [all_outputs]
 # reset release happens well away from any shift edge, so the asynchronous inputs have no hold check
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

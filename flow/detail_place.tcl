@@ -4,7 +4,9 @@ source flow/open.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 
-# buffer trees for scan_en, the stitched chains and long nets before legalizing
+# a buffer at every port that switches, then buffer trees for scan_en, the stitched chains and long nets
+# before legalizing
+buffer_ports
 repair_design
 
 # region members

@@ -1,8 +1,19 @@
 source flow/settings.tcl
 set build_dir $::env(BUILD_DIR)
 
-foreach lib $slow_libs {
-    read_liberty $lib
+# stages that repair hold load the fast corner beside the slow one
+if {[info exists both_corners]} {
+    define_corners slow fast
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
 }
 read_db $build_dir/$previous.odb
 set db [ord::get_db]

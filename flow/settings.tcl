@@ -84,3 +84,30 @@ set place_density 0.70
 set scan_chains 8
 set lockup_cell sg13g2_dllrq_1
 set report_paths 20
+
+# clock tree
+set clock_gate_cell sg13g2_slgcp_1
+set clock_fanout 8
+set clock_max_skew 0.15
+set trunk_cell sg13g2_buf_16
+set sram_clock_cell sg13g2_buf_4
+set pad_cell sg13g2_buf_2
+set balance_step 0.1
+set balance_rounds 4
+set sram_lead 0.4
+set setup_margin 0.1
+set hold_margin 0.1
+set sram_hold_margin 0.1
+set hold_uncertainty 0.05
+
+# routing
+set design_margin 10
+set route_hold_margin 0.2
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set route_seed 1
+
+# fill and extraction
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,50 @@
+set previous 9_clock_tree
+set ::clock_tree_built 1
+set both_corners 1
+source flow/open.tcl
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# capacity
+# Metal2 carries the cells' pin access and Metal3 most short wires, so the global router leaves more of
+# them free for the detailed router. that halves the detailed routing time at this size.
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+set reports $build_dir/reports
+global_route -congestion_report_file $reports/congestion.rpt
+
+# repair on routed wire estimates
+# hold gets route_hold_margin, since sign-off's fast corner with its least wire capacitance read scan links
+# between branches up to 0.16 ns worse than these estimates. only the nets that the repair touches are
+# routed again, because a second full route took over ten minutes and led long nets round the spine.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -cap_margin $design_margin -slew_margin $design_margin
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+
+# antennas
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports/global_route_antennas.txt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/global_route_summary.txt
+report_tns -max -digits 3 >> $reports/global_route_summary.txt
+report_worst_slack -min -digits 3 >> $reports/global_route_summary.txt
+report_tns -min -digits 3 >> $reports/global_route_summary.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -corner $corner -format slack_only -digits 3 >> $reports/global_route_summary.txt
+    report_checks -path_delay max -corner $corner -group_path_count $report_paths -sort_by_slack \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/global_route_setup_$corner.txt
+    report_checks -path_delay min -corner $corner -group_path_count $report_paths -sort_by_slack \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/global_route_hold_$corner.txt
+}
+report_design_area >> $reports/global_route_summary.txt
+report_wire_length -summary -global_route >> $reports/global_route_summary.txt
+
+write_db $build_dir/10_global_route.odb
