@@ -14,8 +14,9 @@ layout_stage = $(LAYOUT_TOOL) -exit $(1)
 # four-state simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
-# equivalence of a netlist and the RTL: $(call prove_equal,JOB_FILE)
-prove_equal = $(EQUIVALENCE_TOOL) --config $(1)
+# equivalence: $(call prove_equal,synth,NETLIST,RUN_DIR,RTL_FILES) or $(call prove_equal,layout,NETLIST,RUN_DIR,SYNTHESIZED_NETLIST)
+prove_equal = tools/equivalence/prove.sh $(1) $(2) $(3) $(4)
+equivalence_files = $(wildcard tools/equivalence/*)
 
 # picture of a DEF: $(call draw,SCRIPT)
 draw = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -exit $(1)
