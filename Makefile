@@ -9,7 +9,8 @@ RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
 .PHONY: all synth floorplan place clock_tree global_route detail_route route gds picture early check flow-check \
-	clean FORCE
+	equiv equiv-place views model-test bench sim-lanes4 reset-x insertion-delay scan-shift own-checks faults ci \
+	signoff clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
@@ -125,6 +126,44 @@ inputs_picture = $(BUILD_DIR)/final.def flow/picture.tcl flow/settings.tcl
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/stamps/picture.sha256
 	$(call run,$(call draw,flow/picture.tcl),picture)
 
+# stamps that only pattern rules reach are intermediate files to make, which would delete them after the run
+.PRECIOUS: $(BUILD_DIR)/stamps/%.sha256
+
+# equivalence with the RTL
+# layout netlists are proved in functional mode, with scan_en held low
+equiv: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/12_fill/pass
+equiv-place: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/8_place/pass
+
+inputs_equiv_synth = $(BUILD_DIR)/synth/synth.v $(RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
+$(BUILD_DIR)/equiv/synth/pass: $(BUILD_DIR)/stamps/equiv_synth.sha256
+	$(call run,$(call prove_equal,synth,$(BUILD_DIR)/synth/synth.v,$(BUILD_DIR)/equiv/synth,$(RTL)),equiv_synth)
+
+# a layout netlist is proved against the synthesized netlist once that has passed against the RTL
+inputs_equiv_layout = $(BUILD_DIR)/synth/synth.v scripts/equiv.tcl flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
+inputs_equiv_8_place = $(BUILD_DIR)/8_place.odb $(inputs_equiv_layout)
+inputs_equiv_12_fill = $(BUILD_DIR)/12_fill.odb $(inputs_equiv_layout)
+$(BUILD_DIR)/equiv/%/pass: $(BUILD_DIR)/stamps/equiv_%.sha256 $(BUILD_DIR)/equiv/synth/pass
+	$(call run,EQUIV_DATABASE=$(BUILD_DIR)/$*.odb EQUIV_NETLIST=$(BUILD_DIR)/equiv/$*.v \
+		$(call layout_stage,scripts/equiv.tcl),equiv_$*_netlist)
+	$(call run,$(call prove_equal,layout,$(BUILD_DIR)/equiv/$*.v,$(BUILD_DIR)/equiv/$*,$(BUILD_DIR)/synth/synth.v),equiv_$*)
+
+# hand-off views
+# from the routed database, or from the one that VIEWS_FROM names (8_place gives estimated parasitics)
+VIEWS_FROM ?= 12_fill
+views_dir = $(BUILD_DIR)/views/$(VIEWS_FROM)
+views_session = VIEWS_DATABASE=$(BUILD_DIR)/$(VIEWS_FROM).odb VIEWS_DIR=$(views_dir)
+views: $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib)
+
+inputs_views_$(VIEWS_FROM) = $(BUILD_DIR)/$(VIEWS_FROM).odb scripts/views.tcl constraints/shift.sdc $(LAYOUT_COMMON)
+$(views_dir)/dseq.lef: $(BUILD_DIR)/stamps/views_$(VIEWS_FROM).sha256
+	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_$(VIEWS_FROM))
+
+# one session a corner
+inputs_views_$(VIEWS_FROM)_slow = $(BUILD_DIR)/$(VIEWS_FROM).odb scripts/views_corner.tcl $(LAYOUT_COMMON)
+inputs_views_$(VIEWS_FROM)_fast = $(inputs_views_$(VIEWS_FROM)_slow)
+$(views_dir)/dseq_%.lib: $(BUILD_DIR)/stamps/views_$(VIEWS_FROM)_%.sha256
+	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_$(VIEWS_FROM)_$*)
+
 # checks
 early: $(BUILD_DIR)/place.def
 	signoff run signoff/dseq.toml --early $(BUILD_DIR)/place.def -j $(THREADS) --out build/signoff/dseq.early
@@ -135,5 +174,44 @@ check: $(BUILD_DIR)/place.def
 flow-check: $(BUILD_DIR)/12_fill.odb
 	scripts/flow_check.sh $(BUILD_DIR)/12_fill.odb
 
+# simulation and the project's own checks
+CHECKS_DIR := $(BUILD_DIR)/checks
+model-test:
+	python3 model/test_model.py
+
+bench:
+	signoff run signoff/dseq.toml --only lock,design,bench -j $(THREADS) --out build/signoff/dseq.bench
+
+sim-lanes4:
+	scripts/sim_lanes4.sh $(CHECKS_DIR)/lanes4
+
+reset-x:
+	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
+
+insertion-delay: $(BUILD_DIR)/12_fill.odb
+	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay $(BUILD_DIR)/12_fill.odb
+
+scan-shift: $(BUILD_DIR)/12_fill.odb
+	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/12_fill.odb
+
+own-checks: reset-x insertion-delay scan-shift sim-lanes4 check
+
+# each own check fails on its deliberate bad input
+faults: $(BUILD_DIR)/8_place.odb
+	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x_fault --rtl-patch tests/faults/reset_x_output_count.patch; \
+		test $$? -eq 1
+	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay_fault $(BUILD_DIR)/8_place.odb; test $$? -eq 1
+	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift_fault --edit tests/faults/scan_chain_cut.tcl \
+		$(BUILD_DIR)/8_place.odb; test $$? -eq 1
+
+# continuous integration: functional checks, the flow through detailed routing, and the checks on its result
+ci:
+	scripts/ci.sh
+
+# the whole sign-off from a clean build
+signoff: all views equiv
+	signoff run signoff/dseq.toml -j $(THREADS) --out build/signoff/dseq
+	$(MAKE) own-checks
+
 clean:
-	rm -rf $(BUILD_DIR) build/signoff/dseq.early
+	rm -rf $(BUILD_DIR) build/signoff
