@@ -14,16 +14,16 @@ Macro
 ===================  ==========================================
 item                 value
 ===================  ==========================================
-die                  2512.80 x 1803.06 um (1.4:1)
-core                 2492.64 x 1780.38 um
+die                  2518.08 x 1806.84 um (1.4:1)
+core                 2497.92 x 1784.16 um
 signal layers        Metal1 to Metal5
 supply pins          VDD and VSS on TopMetal1 straps, north-south
 TopMetal2            free for the chip
 SRAMs                twelve RM_IHPSG13_1P_64x64_c2_bm_bist
 ===================  ==========================================
 
-The outline follows from the first synthesis (dseq specification, section
-Floorplan) and is frozen at RTL freeze.
+The outline is frozen with the RTL (dseq specification, sections Floorplan
+and RTL freeze).
 
 Pins
 ~~~~

@@ -321,22 +321,25 @@ The outline is a rectangle 1.4 times as wide as it is tall, sized for 62%
 starting utilization. Starting utilization is the area of the cells that
 enter placement, counted as scan flops and with one tie cell for each tied
 pin, plus the SRAMs, over the core area. The floorplan stage computes it from
-the synthesized netlist. The first synthesis gave:
+the synthesized netlist. The outline was frozen with the RTL (section RTL
+freeze) from the synthesis of the frozen RTL:
 
 ========================  ===============
 quantity                  value
 ========================  ===============
-cells after synthesis     124,510
-standard-cell area        2,145,076 um2
+cells after synthesis     125,899
+standard-cell area        2,157,844 um2
 SRAM area (12 x 50,489)   605,870 um2
-core area at 62%          4,436,000 um2
-core                      2492.64 x 1780.38 um
-die                       2512.80 x 1803.06 um
-starting utilization      61.99%
+core area at 62%          4,457,000 um2
+core                      2497.92 x 1784.16 um (5204 sites, 472 rows)
+die                       2518.08 x 1806.84 um
+starting utilization      62.01%
 ========================  ===============
 
-The standard-cell area is 43% above the plan's estimate of 1.5 mm2, so the
-core is 14% wider and taller than the plan's 2180 by 1560 um.
+The standard-cell area is 44% above the plan's estimate of 1.5 mm2, so the
+core is 15% wider and taller than the plan's 2180 by 1560 um. The cell count
+stays under the plan's 140,000-cell trigger for a hardened tile, so the block
+is signed off flat.
 
 Every transfer between units runs east and west, so the SRAMs stand in two
 columns, one SRAM wide (784.48 um), flush with the west and east core edges,
@@ -425,3 +428,12 @@ placement into eight chains of 1977 or 1978 flops, with a lockup latch
 (sg13g2_dllrq_1) where a chain passes from axi_clk to clk, and no chain ends
 on a synchronizer's first stage. The SRAMs are not on the chains. The clock
 gates take scan_en on their test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f4ac452. A later change to rtl/ needs a reason
+from a report, a review or a failing test. At the freeze synthesis gives
+125,899 cells (15,818 registers), the starting utilization is 62.01%, and the
+outline is a core of 2497.92 x 1784.16 um in a die of 2518.08 x 1806.84 um.
+The floorplan stage keeps this outline whatever the netlist gives.

@@ -47,6 +47,12 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $sram_area) / $start_utilization}]
 set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
 set sites [expr {int(round($rows * $row_height * $aspect / $site_width))}]
+# the outline is frozen with the RTL, so the computed one only reports how far the netlist has moved
+if {[info exists frozen_rows]} {
+    puts [format "floorplan: the netlist alone would give %d rows of %d sites" $rows $sites]
+    set rows $frozen_rows
+    set sites $frozen_sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.0f um2, %d SRAMs %.0f um2, core %.2f x %.2f um at %.1f%% utilization" \

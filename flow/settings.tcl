@@ -44,6 +44,9 @@ set row_height 3.78
 set site_width 0.48
 set aspect 1.4
 set start_utilization 0.62
+# outline frozen at RTL freeze: core 2497.92 x 1784.16 um, 62.01% starting utilization
+set frozen_rows 472
+set frozen_sites 5204
 set core_margin_x 10.08
 set core_margin_y 11.34
 set scan_twins {
