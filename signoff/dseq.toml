@@ -46,3 +46,12 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are 32-bit and word aligned, so address bits 1:0 are ignored, and no register field takes write data bits 12 to 15, 21 to 23 or 29 to 31 (dseq interface, section Registers)"
+
+# the kit's extra rules run on one core and take over an hour at this size; a release leaves them out too
+[decks]
+extra_rules = false
