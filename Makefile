@@ -8,7 +8,7 @@ export BUILD_DIR := build/dseq
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
-.PHONY: all synth floorplan place clock_tree global_route detail_route route gds picture early check flow-check \
+.PHONY: all synth floorplan place clock_tree global_route detail_route eco route gds picture early check flow-check \
 	equiv equiv-place views model-test bench sim-lanes4 reset-x insertion-delay scan-shift own-checks faults ci \
 	signoff clean FORCE
 .SECONDEXPANSION:
@@ -22,6 +22,7 @@ place: $(BUILD_DIR)/place.def
 clock_tree: $(BUILD_DIR)/9_clock_tree.odb
 global_route: $(BUILD_DIR)/10_global_route.odb
 detail_route: $(BUILD_DIR)/11_detail_route.odb
+eco: $(BUILD_DIR)/13_eco.odb
 route: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/final.png
@@ -108,7 +109,12 @@ inputs_12_fill = $(BUILD_DIR)/11_detail_route.odb flow/fill.tcl $(LAYOUT_COMMON)
 $(BUILD_DIR)/12_fill.odb: $(BUILD_DIR)/stamps/12_fill.sha256
 	$(call run,$(call layout_stage,flow/fill.tcl),12_fill)
 
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/12_fill.odb
+# last misses by ECO on the routed database
+inputs_13_eco = $(BUILD_DIR)/12_fill.odb flow/eco.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/13_eco.odb: $(BUILD_DIR)/stamps/13_eco.sha256
+	$(call run,$(call layout_stage,flow/eco.tcl),13_eco)
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/13_eco.odb
 	@test -f $@
 
 # GDS from the kit's cell and SRAM layouts
@@ -131,7 +137,7 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/stamps/picture.sha256
 
 # equivalence with the RTL
 # layout netlists are proved in functional mode, with scan_en held low
-equiv: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/12_fill/pass
+equiv: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/13_eco/pass
 equiv-place: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/8_place/pass
 
 inputs_equiv_synth = $(BUILD_DIR)/synth/synth.v $(RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
@@ -141,7 +147,7 @@ $(BUILD_DIR)/equiv/synth/pass: $(BUILD_DIR)/stamps/equiv_synth.sha256
 # a layout netlist is proved against the synthesized netlist once that has passed against the RTL
 inputs_equiv_layout = $(BUILD_DIR)/synth/synth.v scripts/equiv.tcl flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
 inputs_equiv_8_place = $(BUILD_DIR)/8_place.odb $(inputs_equiv_layout)
-inputs_equiv_12_fill = $(BUILD_DIR)/12_fill.odb $(inputs_equiv_layout)
+inputs_equiv_13_eco = $(BUILD_DIR)/13_eco.odb $(inputs_equiv_layout)
 $(BUILD_DIR)/equiv/%/pass: $(BUILD_DIR)/stamps/equiv_%.sha256 $(BUILD_DIR)/equiv/synth/pass
 	$(call run,EQUIV_DATABASE=$(BUILD_DIR)/$*.odb EQUIV_NETLIST=$(BUILD_DIR)/equiv/$*.v \
 		$(call layout_stage,scripts/equiv.tcl),equiv_$*_netlist)
@@ -149,7 +155,7 @@ $(BUILD_DIR)/equiv/%/pass: $(BUILD_DIR)/stamps/equiv_%.sha256 $(BUILD_DIR)/equiv
 
 # hand-off views
 # from the routed database, or from the one that VIEWS_FROM names (8_place gives estimated parasitics)
-VIEWS_FROM ?= 12_fill
+VIEWS_FROM ?= 13_eco
 views_dir = $(BUILD_DIR)/views/$(VIEWS_FROM)
 views_session = VIEWS_DATABASE=$(BUILD_DIR)/$(VIEWS_FROM).odb VIEWS_DIR=$(views_dir)
 views: $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib)
@@ -171,8 +177,8 @@ early: $(BUILD_DIR)/place.def
 check: $(BUILD_DIR)/place.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) flow/settings.tcl
 
-flow-check: $(BUILD_DIR)/12_fill.odb
-	scripts/flow_check.sh $(BUILD_DIR)/12_fill.odb
+flow-check: $(BUILD_DIR)/13_eco.odb
+	scripts/flow_check.sh $(BUILD_DIR)/13_eco.odb
 
 # simulation and the project's own checks
 CHECKS_DIR := $(BUILD_DIR)/checks
@@ -188,11 +194,11 @@ sim-lanes4:
 reset-x:
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
 
-insertion-delay: $(BUILD_DIR)/12_fill.odb
-	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay $(BUILD_DIR)/12_fill.odb
+insertion-delay: $(BUILD_DIR)/13_eco.odb
+	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay $(BUILD_DIR)/13_eco.odb
 
-scan-shift: $(BUILD_DIR)/12_fill.odb
-	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/12_fill.odb
+scan-shift: $(BUILD_DIR)/13_eco.odb
+	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/13_eco.odb
 
 own-checks: reset-x insertion-delay scan-shift sim-lanes4 check
 

@@ -111,6 +111,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set route_seed 1
 
+# eco
+set eco_margin 0.05
+set eco_cap_margin 20
+
 # fill and extraction
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform_dir/rcx_patterns.rules

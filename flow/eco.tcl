@@ -1,0 +1,80 @@
+set previous 12_fill
+set ::clock_tree_built 1
+set both_corners 1
+source flow/open.tcl
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# last misses on the routed design
+# sign-off's extraction reads slow-corner capacitance 12% above the nominal rules, so the repair works on
+# routed parasitics with eco_margin of setup slack and eco_cap_margin percent of capacitance in hand
+remove_fillers
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin -slew_margin $design_margin
+repair_timing -setup -setup_margin $eco_margin
+detailed_placement
+
+# nets of every cell that was added, resized or moved lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -or_seed $route_seed -verbose 0
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/13_eco.odb
+write_def $build_dir/final.def
+
+set reports $build_dir/reports
+drt::check_drc -output_file $reports/final_drc.rpt
+check_antennas -report_file $reports/final_antennas.txt
+
+# routed timing
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+write_spef $build_dir/final.spef
+report_worst_slack -max -digits 3 > $reports/final_summary.txt
+report_tns -max -digits 3 >> $reports/final_summary.txt
+report_worst_slack -min -digits 3 >> $reports/final_summary.txt
+report_tns -min -digits 3 >> $reports/final_summary.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -corner $corner -format slack_only -digits 3 >> $reports/final_summary.txt
+    report_checks -path_delay max -corner $corner -group_path_count $report_paths -sort_by_slack \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/final_setup_$corner.txt
+    report_checks -path_delay min -corner $corner -group_path_count $report_paths -sort_by_slack \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/final_hold_$corner.txt
+}
+report_design_area >> $reports/final_summary.txt
+report_wire_length -summary -detailed_route >> $reports/final_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_clock_skew -digits 3 > $reports/final_clock_skew.txt
+report_clock_latency -digits 3 >> $reports/final_clock_skew.txt
