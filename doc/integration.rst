@@ -70,6 +70,15 @@ limit of 3% per rail is the block's share when it is fed at the crossings of
 a TopMetal2 grid, and the pitch of that grid is stated with the drop figure in
 the sign-off results.
 
+Antennas
+--------
+
+The LEF abstract carries no antenna values, so the chip's router can't judge
+the nets that cross the block's edge from it. Inside the block, each input
+pin's net has an antenna diode (sg13g2_antennanp) beside its first gate, so a
+chip wire joined to an input can't charge a gate of the block. The gates that
+the block's outputs drive at the chip are the chip's to protect.
+
 Views
 -----
 

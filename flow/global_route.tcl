@@ -12,6 +12,39 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# antenna diodes at the inputs
+# the block's abstract view carries no antenna values, so a top's router can't see the gates behind the
+# input pins. a diode beside each input's first gate protects them from any wire that the top joins to the
+# pin. it stands in that gate's tile, if it has one.
+set diode_master [$db findMaster $antenna_cell]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        continue
+    }
+    set sink [[lindex $iterms 0] getInst]
+    set name port_diode_[string map {[ _ ] _} [$bterm getName]]
+    set diode [odb::dbInst_create $block $diode_master $name]
+    lassign [$sink getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    set group [$sink getGroup]
+    if {$group ne "NULL"} {
+        $group addInst $diode
+    }
+    odb::dbITerm_connect [$diode findITerm A] $net
+    incr diodes
+}
+puts "antenna: $diodes diodes at the inputs"
+global_connect
+detailed_placement
+check_placement -verbose
+
 set reports $build_dir/reports
 global_route -congestion_report_file $reports/congestion.rpt
 
