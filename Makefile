@@ -110,7 +110,7 @@ $(BUILD_DIR)/12_fill.odb: $(BUILD_DIR)/stamps/12_fill.sha256
 	$(call run,$(call layout_stage,flow/fill.tcl),12_fill)
 
 # last misses by ECO on the routed database
-inputs_13_eco = $(BUILD_DIR)/12_fill.odb flow/eco.tcl $(LAYOUT_COMMON)
+inputs_13_eco = $(BUILD_DIR)/12_fill.odb flow/eco.tcl flow/parasitics.tcl $(LAYOUT_COMMON)
 $(BUILD_DIR)/13_eco.odb: $(BUILD_DIR)/stamps/13_eco.sha256
 	$(call run,$(call layout_stage,flow/eco.tcl),13_eco)
 

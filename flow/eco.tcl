@@ -2,6 +2,7 @@ set previous 12_fill
 set ::clock_tree_built 1
 set both_corners 1
 source flow/open.tcl
+source flow/parasitics.tcl
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layers adjustment} $route_adjustments {
@@ -9,10 +10,10 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # last misses on the routed design
-# sign-off's extraction reads slow-corner capacitance 12% above the nominal rules, so the repair works on
-# routed parasitics with eco_margin of setup slack and eco_cap_margin percent of capacitance in hand
+# the repair works on routed parasitics read as sign-off reads them, with eco_margin of setup slack and
+# eco_cap_margin percent of capacitance in hand
 remove_fillers
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_routed_parasitics eco
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -60,8 +61,7 @@ drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antennas.txt
 
 # routed timing
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-write_spef $build_dir/final.spef
+read_routed_parasitics final
 report_worst_slack -max -digits 3 > $reports/final_summary.txt
 report_tns -max -digits 3 >> $reports/final_summary.txt
 report_worst_slack -min -digits 3 >> $reports/final_summary.txt
@@ -72,6 +72,18 @@ foreach corner {slow fast} {
         -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/final_setup_$corner.txt
     report_checks -path_delay min -corner $corner -group_path_count $report_paths -sort_by_slack \
         -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/final_hold_$corner.txt
+}
+
+# SRAM pins
+set sram_inputs [get_pins -filter "direction == input" *u_macro/A_*]
+set sram_outputs [get_pins -filter "direction == output" *u_macro/A_*]
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -to $sram_inputs -group_path_count 4 \
+        -format full_clock_expanded -digits 3 > $reports/final_sram_setup_$corner.txt
+    report_checks -path_delay min -corner $corner -to $sram_inputs -group_path_count 4 \
+        -format full_clock_expanded -digits 3 > $reports/final_sram_hold_$corner.txt
+    report_checks -path_delay min_max -corner $corner -from $sram_outputs -group_path_count 4 \
+        -format full_clock_expanded -digits 3 > $reports/final_sram_read_$corner.txt
 }
 report_design_area >> $reports/final_summary.txt
 report_wire_length -summary -detailed_route >> $reports/final_summary.txt

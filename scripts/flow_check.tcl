@@ -158,8 +158,11 @@ while {[gets $report line] >= 0} {
 close $report
 result drc $violations "markers in $work/drc.rpt"
 
-# slack with extracted parasitics
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+# slack with extracted parasitics, read as sign-off reads them
+set build_dir $work
+set both_corners 1
+source flow/parasitics.tcl
+read_routed_parasitics routed
 foreach {key side} {setup max hold min} {
     set text [with_output_to_variable report [list report_worst_slack -$side -digits 3]]
     set slack [lindex $report end]
