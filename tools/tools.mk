@@ -11,8 +11,12 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(THREADS) $(2)
 # one layout stage: $(call layout_stage,SCRIPT)
 layout_stage = $(LAYOUT_TOOL) -exit $(1)
 
-# four-state simulation: $(call simulate,FILE_LIST,TOP,SEED)
-simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+# four-state simulation: $(call simulate,FILE_LIST,TOP,SEED[,NAME=VALUE ...]), the words setting parameters of the top
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)$(foreach parameter,$(4), -G $(parameter))
+
+# elaboration alone: $(call elaborate,FILE_LIST,TOP[,NAME=VALUE ...]), and the text that marks its error lines
+elaborate = $(SIMULATOR) elab -f $(1) --top $(2)$(foreach parameter,$(3), -G $(parameter))
+elaboration_error := : error:
 
 # equivalence: $(call prove_equal,synth,NETLIST,RUN_DIR,RTL_FILES) or $(call prove_equal,layout,NETLIST,RUN_DIR,SYNTHESIZED_NETLIST)
 prove_equal = tools/equivalence/prove.sh $(1) $(2) $(3) $(4)
