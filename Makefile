@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
 .PHONY: all synth floorplan place clock_tree global_route detail_route eco route gds picture early check flow-check \
-	equiv equiv-place views model-test bench sim-lanes4 reset-x insertion-delay scan-shift own-checks faults ci \
+	equiv equiv-place views model-test bench sim-lanes4 sum-wrap reset-x insertion-delay scan-shift own-checks faults ci \
 	signoff clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
@@ -190,6 +190,9 @@ bench:
 
 sim-lanes4:
 	scripts/sim_lanes4.sh $(CHECKS_DIR)/lanes4
+
+sum-wrap:
+	scripts/sum_wrap_sim.sh --work $(CHECKS_DIR)/sum_wrap
 
 reset-x:
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
