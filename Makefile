@@ -212,6 +212,8 @@ faults: $(BUILD_DIR)/8_place.odb
 	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay_fault $(BUILD_DIR)/8_place.odb; test $$? -eq 1
 	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift_fault --edit tests/faults/scan_chain_cut.tcl \
 		$(BUILD_DIR)/8_place.odb; test $$? -eq 1
+	scripts/sum_wrap_sim.sh --work $(CHECKS_DIR)/sum_wrap_fault --rtl-patch tests/faults/sum_wrap_saturate.patch; \
+		test $$? -eq 1
 
 # continuous integration: functional checks, the flow through detailed routing, and the checks on its result
 ci:
