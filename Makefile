@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
 .PHONY: all synth floorplan place clock_tree global_route detail_route eco route gds picture early check flow-check \
-	equiv equiv-place views model-test bench sim-lanes4 sum-wrap reset-x insertion-delay scan-shift own-checks faults ci \
+	equiv equiv-place views model-test bench sim-lanes4 sum-wrap lanes-refused reset-x insertion-delay scan-shift own-checks faults ci \
 	signoff clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
@@ -194,6 +194,9 @@ sim-lanes4:
 sum-wrap:
 	scripts/sum_wrap_sim.sh --work $(CHECKS_DIR)/sum_wrap
 
+lanes-refused:
+	scripts/lanes_refused.sh --work $(CHECKS_DIR)/lanes_refused
+
 reset-x:
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
 
@@ -214,6 +217,7 @@ faults: $(BUILD_DIR)/8_place.odb
 		$(BUILD_DIR)/8_place.odb; test $$? -eq 1
 	scripts/sum_wrap_sim.sh --work $(CHECKS_DIR)/sum_wrap_fault --rtl-patch tests/faults/sum_wrap_saturate.patch; \
 		test $$? -eq 1
+	scripts/lanes_refused.sh --work $(CHECKS_DIR)/lanes_refused_fault --values 4; test $$? -eq 1
 
 # continuous integration: functional checks, the flow through detailed routing, and the checks on its result
 ci:
