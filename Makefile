@@ -206,7 +206,7 @@ insertion-delay: $(BUILD_DIR)/13_eco.odb
 scan-shift: $(BUILD_DIR)/13_eco.odb
 	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/13_eco.odb
 
-own-checks: reset-x insertion-delay scan-shift sim-lanes4 check
+own-checks: reset-x insertion-delay scan-shift sim-lanes4 sum-wrap lanes-refused check
 
 # each own check fails on its deliberate bad input
 faults: $(BUILD_DIR)/8_place.odb

@@ -28,6 +28,8 @@ step model make model-test
 step function signoff run signoff/dseq.toml --only lock,design,bench,coverage,mutants -j $threads \
     --out build/signoff/dseq.function
 step lanes4 make sim-lanes4
+step sum-wrap make sum-wrap
+step lanes-refused make lanes-refused
 step reset-x make reset-x
 
 # layout through detailed routing, and the checks on it
