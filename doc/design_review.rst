@@ -100,8 +100,13 @@ signoff/pending lists it.
        serial model.
      - minor
      - Every 32-bit sum wraps modulo 2^32, so the order does not matter.
-     - ``test=directed``
-     - open: the largest sum the bench reaches is 3.5% of 2^31, so no committed test shows the wrap
+     - ``make sum-wrap``: the lanes, tiles and combiner at LANES = 8 and 4,
+       on operands whose totals pass +-2^31 and on lane results of any
+       32-bit value, every sum and y checked bit-exact
+     - passes: at LANES = 8 with seed 1, 900 totals of products pass
+       +-2^31. Of the sums of lane results, 3250 tile sums and 1712 totals
+       pass it, and 983 of those totals wrap into the range that y shows
+       unsaturated
    * - R11
      - The throughput figure depends on the source and on pipeline fill.
      - minor
@@ -122,8 +127,10 @@ signoff/pending lists it.
      - minor
      - None. Mixed groups need a per-lane choice of operand and step, and the
        twelve SRAMs fix the release at 8.
-     - elaboration stops on LANES = 6
-     - elaboration stops on LANES = 6 in the simulator and in synthesis; not a committed test
+     - ``make lanes-refused``: elaboration of dseq at LANES = 6, 5 and 9,
+       after LANES = 8 elaborates
+     - passes: each value stops at dseq_lanes_must_be_4_or_8 in the
+       simulator. Synthesis is not part of the check
    * - R14
      - The hardened-tile fallback did not split the 3% drop.
      - minor
