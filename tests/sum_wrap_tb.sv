@@ -641,8 +641,9 @@ module sum_wrap_tb #(
             finish_fail("the tiles did not read one tap word for each group");
         end
         check_pass(PRODUCT_SYMBOLS, 0);
-        $display("products: %0d symbols, %0d results, %0d misses, %0d totals past +-2^31, %0d partial sums past it in tile order",
-            PRODUCT_SYMBOLS, checked, failures, product_wraps, product_prefix_wraps);
+        $write("products: %0d symbols, %0d results, %0d misses, ", PRODUCT_SYMBOLS, checked, failures);
+        $display("%0d totals past +-2^31, %0d partial sums past it in tile order", product_wraps,
+            product_prefix_wraps);
         product_checked = checked;
         product_failures = failures;
 
@@ -658,8 +659,10 @@ module sum_wrap_tb #(
         end
         play(SUM_SYMBOLS, 1);
         check_pass(SUM_SYMBOLS, 1);
-        $display("sums: %0d symbols, %0d results, %0d misses, %0d tile sums and %0d totals past +-2^31, %0d of them unsaturated in y",
-            SUM_SYMBOLS, checked - product_checked, failures - product_failures, tile_wraps, sum_wraps, visible_wraps);
+        $write("sums: %0d symbols, %0d results, %0d misses, ", SUM_SYMBOLS, checked - product_checked,
+            failures - product_failures);
+        $display("%0d tile sums and %0d totals past +-2^31, %0d of them unsaturated in y", tile_wraps, sum_wraps,
+            visible_wraps);
 
         if (failures > 0) begin
             finish_fail($sformatf("%0d of %0d results differ from the sums modulo 2^32", failures, checked));
