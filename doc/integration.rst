@@ -66,9 +66,12 @@ Power
 
 The supply pins are the TopMetal1 straps, 6 um wide at a 75.6 um pitch over
 the whole core. The chip's TopMetal2 grid lands on them. The static IR drop
-limit of 3% per rail is the block's share when it is fed at the crossings of
-a TopMetal2 grid, and the pitch of that grid is stated with the drop figure in
-the sign-off results.
+limit of 3% per rail is the block's share. Sign-off computes it with the
+supplies fed where an east-west TopMetal2 grid with a strap of each rail
+every 200 um crosses the TopMetal1 straps of that rail (297 points a rail),
+and gives 0.088% on VDD and 0.062% on VSS with the workload's power of
+215 mW. Most of the drop lies in the grid below TopMetal1, so a sparser chip
+grid changes it little, but the chip's own drop adds to it.
 
 Antennas
 --------

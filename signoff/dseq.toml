@@ -1,4 +1,4 @@
-include = "signoff/dseq.limits.toml"
+include = ["signoff/dseq.limits.toml", "signoff/dseq.power.toml"]
 design = "design.json"
 
 # clk and axi_clk come from one source outside the block, axi_clk divided by two and edge aligned
