@@ -200,8 +200,11 @@ lanes-refused:
 reset-x:
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
 
+# the routed parasitics of the ECO stage, the nominal extraction standing in at the typical corner
 insertion-delay: $(BUILD_DIR)/13_eco.odb
-	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay $(BUILD_DIR)/13_eco.odb
+	ln -sf final.spef $(BUILD_DIR)/final_typ.spef
+	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay --spef $(BUILD_DIR)/final_CORNER.spef \
+		$(BUILD_DIR)/13_eco.odb
 
 scan-shift: $(BUILD_DIR)/13_eco.odb
 	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/13_eco.odb
