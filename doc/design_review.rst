@@ -63,8 +63,10 @@ signoff/pending lists it.
      - serious
      - Shift mode holds only scan_mode. scan_en is a timed input under the
        8.0 ns budget and the flow leaves it free.
-     - shift-mode constraints; sign-off item constrained in both modes
-     - constrained; the sign-off timing run is open
+     - shift-mode constraints; sign-off items constrained and slack in both
+       modes
+     - passes: constrained 19 of 19 in runs 8 and 9, and every shift-mode
+       slack item in run 9
    * - R6
      - The locked limits carry neither the 3.0 ns insertion delay nor a tight
        cell ceiling.
@@ -72,8 +74,11 @@ signoff/pending lists it.
      - No change to the limits. The project's own script measures insertion
        delay over every sink of both clocks. The cell count is recorded at
        the first synthesis against the 140,000-cell trigger.
-     - cell count in runs/; insertion-delay script after the clock tree
-     - cell count recorded (124,510); insertion delay open
+     - cell count in runs/; insertion-delay script on the routed layout
+     - passes: 124,510 cells at the first synthesis and 125,899 at RTL
+       freeze. Run 9: clk at most 2.242 ns at the slow corner, and the mean
+       arrivals of clk and axi_clk 0.003, 0.020 and 0.023 ns apart at the
+       slow, typical and fast corners
    * - R7
      - Group 1 cannot update taps 6 and 7 from its own read, because their
        previous samples are in pair 4.
@@ -119,9 +124,11 @@ signoff/pending lists it.
      - minor
      - Read data goes straight into flops. The SRAM clock lead is scripted in
        the clock-tree stage, and hold is repaired at the slow corner.
-     - setup and hold reports to the SRAM pins after placement and after the
-       clock tree
-     - open
+     - setup and hold reports to the SRAM pins of the routed layout (ECO
+       stage), and sign-off slack
+     - passes: run 9, routed parasitics. SRAM inputs +3.739 ns setup (slow)
+       and +0.199 ns hold (fast), read data +0.863 ns setup (slow) and
+       +1.531 ns hold (fast)
    * - R13
      - LANES = 6 is refused although the requirements accept 4 to 8.
      - minor

@@ -29,3 +29,53 @@ did not reach the stage that gives the figure.
      - -
      - 2,145,076
      - `First synthesis and placement <01-first-placement.rst>`_
+   * - 2 to 5
+     - (scratch)
+     - clock tree to routing, tree and repair trials
+     - -0.479 to +0.289
+     - 0
+     - -0.030 to +0.008
+     - 0
+     - 0 to 5,313
+     - -
+     - `Clock trees and routing <02-clock-tree-and-routing.rst>`_
+   * - 6
+     - (scratch)
+     - routed and filled; trial sign-off of slack and electrical
+     - +0.082 (sign-off)
+     - 0
+     - -0.005 (sign-off)
+     - 0
+     - 0
+     - 2,905,032 (with SRAMs)
+     - `Clock trees and routing <02-clock-tree-and-routing.rst>`_
+   * - 7
+     - 2cc285c
+     - routed, filled, GDS; whole sign-off, stopped before DRC and LVS
+     - -0.007 (sign-off)
+     - -
+     - -
+     - 0
+     - 0
+     - 2,964,847 (with SRAMs)
+     - `First whole sign-off <03-first-signoff.rst>`_
+   * - 8
+     - 66cfba9
+     - routed, ECO, GDS; whole sign-off, fails slack (recovery)
+     - -0.121 (sign-off)
+     - -0.343
+     - +0.134 (sign-off)
+     - 0
+     - 0
+     - 2,970,450 (with SRAMs)
+     - `First whole sign-off <03-first-signoff.rst>`_
+   * - 9
+     - 1ad1eac
+     - routed, ECO, GDS; whole sign-off, SIGNOFF PASS
+     - +0.141 (sign-off)
+     - 0
+     - +0.168 (sign-off)
+     - 0
+     - 0
+     - 2,975,080 (with SRAMs)
+     - `First whole sign-off <03-first-signoff.rst>`_
