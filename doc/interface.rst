@@ -118,6 +118,12 @@ CHAN_CFG resets to mode CM, 64-QAM, mu_ff 10, mu_fb 12, kp 4, ki 12
 resets to its stated value on the core reset. The AXI reset alone changes no
 register.
 
+The reset values are not acquisition settings. The reference model's
+acquisition test, on a channel with multipath and a carrier frequency offset,
+runs constant-modulus mode with mu_ff 6, mu_fb 7, kp 3 and ki 12 for 1000
+symbols (64-QAM) or 2000 symbols (256-QAM), then decision-directed mode with
+mu_ff 7 and mu_fb 7, and acquires both.
+
 Enable and restart
 ~~~~~~~~~~~~~~~~~~
 
