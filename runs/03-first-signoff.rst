@@ -116,6 +116,25 @@ chains, the four-state reset run, the LANES = 4 run, the sum wrap test, the
 LANES refusal, the floorplan check and the flow check. Each of their fault
 inputs failed as it should.
 
+Run 10: the rebuild from a clean checkout
+-----------------------------------------
+
+Run 10 was ``make signoff`` in a fresh clone of 019cd59, which feeds the
+static drop check at the crossings of a chip grid and carries run 9's
+recorded figures. It rebuilt every stage from synthesis, and its final DEF
+equals run 9's byte for byte. It took 53 minutes at eight threads.
+
+::
+
+    PASS  ir           2 of 2 items passed      drop 0.087917 % on VDD, 0.061917 % on VSS (at most 3)
+    PASS  record       16 of 16 items passed
+    figures: synth_cells=1.2589e+05 power_mw=215.11 setup_slack_ns=0.14134 hold_slack_ns=0.16765
+    SIGNOFF PASS dseq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks that the target runs (four-state reset, insertion delay,
+scan shift, LANES = 4, sum wrap, LANES refusal and the floorplan check) all
+passed.
+
 Not run
 -------
 

@@ -79,3 +79,13 @@ did not reach the stage that gives the figure.
      - 0
      - 2,975,080 (with SRAMs)
      - `First whole sign-off <03-first-signoff.rst>`_
+   * - 10
+     - 019cd59
+     - make signoff from a clean checkout; SIGNOFF PASS, own checks pass
+     - +0.141 (sign-off)
+     - 0
+     - +0.168 (sign-off)
+     - 0
+     - 0
+     - 2,975,080 (with SRAMs)
+     - `First whole sign-off <03-first-signoff.rst>`_
