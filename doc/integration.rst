@@ -82,6 +82,13 @@ pin's net has an antenna diode (sg13g2_antennanp) beside its first gate, so a
 chip wire joined to an input can't charge a gate of the block. The gates that
 the block's outputs drive at the chip are the chip's to protect.
 
+Fill
+----
+
+The rows are filled with filler cells, and the block carries no metal or
+active fill. Sign-off did not check density, so the density rules are left
+to the chip's fill step, run on the merged layout.
+
 Views
 -----
 
