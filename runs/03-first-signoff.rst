@@ -1,9 +1,10 @@
 First whole sign-off
 ====================
 
-Runs 7 to 9 took the routed layout through the whole sign-off command, in the
-func and shift modes at the slow, typical and fast corners. Each run rebuilt
-the layout from the commit named in the run table.
+Runs 7 to 10 took the routed layout through the whole sign-off command, in
+the func and shift modes at the slow, typical and fast corners. Runs 7, 8 and
+10 built the layout from the commit named in the run table. Run 9 reused run
+8's stages up to fill, whose inputs had not changed.
 
 Run 7: capacitance and one setup path
 -------------------------------------
@@ -41,15 +42,17 @@ slack:
     SIGNOFF FAIL dseq (not signed off): 28 passed; failed: slack
 
 The failing path runs from the core reset synchronizer through the scan-mode
-bypass and 40 single-load buffers to a tile 2 flop (6.2 ns of data). At the
-slow corner the reset tree has 126 buffers for 318 loads. Its chains follow
-the repair's Steiner trees round the SRAM rows, so they wander over the die.
+bypass and 40 single-load buffers to a tile 2 flop (6.2 ns of data). After
+placement the reset tree already has 126 buffers for 318 loads, and later
+repairs add more. The chain to tile 2 turns back on itself three times on
+its way east.
 
 The ECO stage had read this path at +0.079 ns after its repair, and sign-off
-read -0.121 ns. Two differences explain most of the gap. The platform's wire
+read -0.121 ns. The flow extracted with the nominal rules, while sign-off
+takes 1.12 times the capacitance at the slow corner, and the platform's wire
 values set every via to a tenth of the resistance that the technology LEF
-gives, and the flow extracted with the nominal rules, while sign-off takes
-1.12 times the capacitance at the slow corner. On the same routed database:
+gives. The capacitance explains most of the gap. On the same routed
+database:
 
 =============================================  ================  ==========
 extraction                                     recovery (ns)     clk setup
@@ -65,14 +68,14 @@ The ECO stage and the flow check now read the routed parasitics with the
 LEF's via resistance and a copy for each corner, scaled 1.12 at slow and 0.88
 at fast (flow/parasitics.tcl). This reading is worse than sign-off's by
 0.06 ns on the reset path and 0.08 ns on the worst clk path, which suits a
-repair target. The ECO then started from -0.253 ns,
-resized 14 gates and, in its hold pass, added 1375 buffers. It rerouted 3779
-nets with no DRC marker.
+repair target. The ECO then started from -0.253 ns, resized 14 gates and, in
+its hold pass, added 1375 buffers. It rerouted 3779 nets with no DRC marker.
 
 A tree built by grouping the reset loads by place was tried on the placed
-database, and was not better. The loads in the tiles stand behind SRAM rows,
-and the repeaters that the repair adds still lead round them. The reset tree
-is left to the repair, and the ECO holds its timing.
+database, and was worse. The repeaters that the repair added to it still
+zig-zagged between tile 0 and the spine, and the latest tile 0 flop was
+reached after 6.1 ns at placement, against 4.1 ns with the repair's own tree.
+The reset tree is left to the repair, and the ECO holds its timing.
 
 Run 9
 -----
