@@ -373,7 +373,10 @@ Metal1 followpins on every row join TopMetal1 straps (6 um wide, 75.6 um
 pitch) that run north and south over the whole core and carry the block's
 supply pins. Metal5 straps run east and west over every SRAM and cross its
 Metal4 supply pins. TopMetal2 is left to the chip. Signals use Metal1 to
-Metal5.
+Metal5. With the chip's TopMetal2 straps landing on the TopMetal1 straps
+every 200 um, the static drop at the workload's 215 mW is under 0.1% on each
+rail, against the block's share of 3% (dseq integration notes, section
+Power).
 
 Clocks and resets
 -----------------
