@@ -141,9 +141,11 @@ passed.
 Not run
 -------
 
-The kit's extra DRC rules were left out of every run (``extra_rules =
-false``), and the decks did not check density, since the block has no metal
-fill. The static drop was computed with ideal supplies at the 33 TopMetal1 pin
+The kit's extra DRC rules were left out of every whole run (``extra_rules =
+false``). Afterwards a DRC-only run on run 10's GDS, with them switched on in
+a working copy of the configuration, passed (``PASS drc 3 of 3 items passed,
+8429 s`` at four jobs). The decks did not check density, since the block has
+no metal fill. The static drop was computed with ideal supplies at the 33 TopMetal1 pin
 shapes of each rail, not with the chip's grid. The RTL check proved all but
 4061 of 50876 compare points, which rest on 20,000 random cycles. LVS treats
 the SRAMs as black boxes.
