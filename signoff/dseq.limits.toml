@@ -70,3 +70,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 3.0
+
+# outline frozen with the RTL: die 2518.08 x 1806.84 um, core 2497.92 x 1784.16 um (1.4:1, 62% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 4549700
+max = 4549850
