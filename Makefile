@@ -85,7 +85,7 @@ inputs_7_scan_stitch = $(BUILD_DIR)/6_global_place.odb flow/scan_stitch.tcl $(LA
 $(BUILD_DIR)/7_scan_stitch.odb: $(BUILD_DIR)/stamps/7_scan_stitch.sha256
 	$(call run,$(call layout_stage,flow/scan_stitch.tcl),7_scan_stitch)
 
-inputs_8_place = $(BUILD_DIR)/7_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
+inputs_8_place = $(BUILD_DIR)/7_scan_stitch.odb flow/detail_place.tcl flow/reset_tree.tcl $(LAYOUT_COMMON)
 $(BUILD_DIR)/8_place.odb: $(BUILD_DIR)/stamps/8_place.sha256
 	$(call run,$(call layout_stage,flow/detail_place.tcl),8_place)
 

@@ -3,6 +3,7 @@ source flow/open.tcl
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
+source flow/reset_tree.tcl
 
 # a buffer at every port that switches, then buffer trees for scan_en, the stitched chains and long nets
 # before legalizing

@@ -19,8 +19,22 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# slack before the repair
+set reports $build_dir/reports
+report_worst_slack -max -digits 3 > $reports/eco_before_summary.txt
+report_worst_slack -min -digits 3 >> $reports/eco_before_summary.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -corner $corner -format slack_only -digits 3 >> $reports/eco_before_summary.txt
+}
+report_checks -path_group asynchronous -path_delay max -corner slow -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/eco_before_recovery_slow.txt
+
+# setup repair mends hold again after it, with the hold margin that the design was last given, which is
+# the global route stage's route_hold_margin. a hold repair with eco_hold_margin first sets the margin
+# that the routed reading needs, so that ends which meet it are not padded again.
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $design_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_margin
 detailed_placement
 
@@ -56,7 +70,6 @@ check_placement -verbose
 write_db $build_dir/13_eco.odb
 write_def $build_dir/final.def
 
-set reports $build_dir/reports
 drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antennas.txt
 

@@ -84,6 +84,12 @@ set sram_strap_offset 2.0
 # placement
 set signal_layers Metal2-Metal5
 set place_density 0.70
+set reset_tree_synchronizers {u_rst_core}
+set reset_fanout 8
+set reset_branching 4
+set reset_span 250
+set reset_leaf_spread 200
+set reset_tree_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 set scan_chains 8
 set lockup_cell sg13g2_dllrq_1
 set report_paths 20
@@ -113,6 +119,7 @@ set route_seed 1
 
 # eco
 set eco_margin 0.05
+set eco_hold_margin 0.05
 set eco_cap_margin 20
 
 # fill and extraction
