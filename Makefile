@@ -8,7 +8,7 @@ export BUILD_DIR := build/dseq
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
-.PHONY: all synth floorplan place clock_tree global_route detail_route eco route gds picture early check flow-check \
+.PHONY: all synth floorplan place clock_tree global_route detail_route eco route gds picture congestion-picture early check flow-check \
 	equiv equiv-place views model-test bench sim-lanes4 sum-wrap lanes-refused reset-x insertion-delay scan-shift own-checks faults ci \
 	signoff clean FORCE
 .SECONDEXPANSION:
@@ -25,7 +25,8 @@ detail_route: $(BUILD_DIR)/11_detail_route.odb
 eco: $(BUILD_DIR)/13_eco.odb
 route: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
-picture: $(BUILD_DIR)/final.png
+picture: $(BUILD_DIR)/floorplan.png
+congestion-picture: $(BUILD_DIR)/congestion.png
 
 # content stamps
 # a stamp holds a hash of a step's inputs and is rewritten only when that hash changes, so a step is
@@ -128,9 +129,21 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds.sha256
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
 		-rd top=dseq),gds)
 
-inputs_picture = $(BUILD_DIR)/final.def flow/picture.tcl flow/settings.tcl
-$(BUILD_DIR)/final.png: $(BUILD_DIR)/stamps/picture.sha256
-	$(call run,$(call draw,flow/picture.tcl),picture)
+# pictures of the final layout, drawn from its DEF
+PICTURE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef $(SRAM).lef)
+
+inputs_picture = $(BUILD_DIR)/final.def scripts/layout_picture.py $(PICTURE_LEFS)
+$(BUILD_DIR)/floorplan.png: $(BUILD_DIR)/stamps/picture.sha256
+	$(call run,python3 scripts/layout_picture.py floorplan $(BUILD_DIR)/final.def $@ $(PICTURE_LEFS),picture)
+
+$(BUILD_DIR)/reports/congestion.rpt: $(BUILD_DIR)/10_global_route.odb
+	@test -f $@
+
+inputs_congestion_picture = $(BUILD_DIR)/final.def $(BUILD_DIR)/reports/congestion.rpt scripts/layout_picture.py \
+	$(PICTURE_LEFS)
+$(BUILD_DIR)/congestion.png: $(BUILD_DIR)/stamps/congestion_picture.sha256
+	$(call run,python3 scripts/layout_picture.py congestion $(BUILD_DIR)/final.def $@ $(PICTURE_LEFS) \
+		--congestion $(BUILD_DIR)/reports/congestion.rpt --width 1000,congestion_picture)
 
 # stamps that only pattern rules reach are intermediate files to make, which would delete them after the run
 .PRECIOUS: $(BUILD_DIR)/stamps/%.sha256
