@@ -2,7 +2,6 @@ SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 SIMULATOR := poppy
 EQUIVALENCE_TOOL := eqcheck
-VIEWER := openroad
 GDS_TOOL := klayout
 
 # synthesis: $(call synthesize,OUTPUT_DIR,RTL_FILES)
@@ -22,9 +21,6 @@ elaboration_error := : error:
 prove_equal = tools/equivalence/prove.sh $(1) $(2) $(3) $(4)
 equivalence_files = $(wildcard tools/equivalence/*)
 
-# picture of a DEF: $(call draw,SCRIPT)
-draw = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -exit $(1)
-
 # GDS merge: $(call merge_gds,SCRIPT,ARGUMENTS)
 merge_gds = $(GDS_TOOL) -zz -r $(1) $(2)
 
@@ -34,5 +30,4 @@ tool-versions:
 	@$(LAYOUT_TOOL) -version
 	@$(SIMULATOR) --version
 	@$(EQUIVALENCE_TOOL) --version
-	@$(VIEWER) -version
 	@$(GDS_TOOL) -v
