@@ -138,6 +138,39 @@ The own checks that the target runs (four-state reset, insertion delay,
 scan shift, LANES = 4, sum wrap, LANES refusal and the floorplan check) all
 passed.
 
+Routing demand of run 10
+------------------------
+
+The picture is drawn by ``make congestion-picture`` from run 10's final DEF
+and the congestion report of its global route (layout of commit 019cd59). The
+placement density is grey, darker where denser, and each gcell that the report
+gives above its capacity is coloured by the excess: yellow for 1 track, orange
+for 2, dark orange for 3, red for 4 and dark red for 5 or more. The report
+comes from the first global route of the stage, before the repair and its
+incremental route. The run had no overflow, so, as in run 6, the entries are
+over the router's adjusted capacity and not over the tracks.
+
+.. image:: 10-congestion.png
+   :width: 600
+
+=================  ======
+excess (tracks)    gcells
+=================  ======
+1                  452
+2                  122
+3 to 5             105
+6 to 12            9
+=================  ======
+
+The report lists 735 gcell edges (414 vertical, 321 horizontal) on 688
+gcells. Of these, 159 lie in the west window channel and 115 in the east, most
+of them at the channel's spine end, where the nets named in the report are
+mainly window read data (u_core.u_window.read_q). The 350 in the spine are
+spread out, all but 12 at 1 or 2 tracks. Of the nine gcells 6 to 12 tracks over, eight are in
+the gcell column at the west die edge beside the sample port pins (y 806 to
+965 um) and one is at the east end of tile 0's odd tap SRAM (x 792, y 1080
+um).
+
 Not run
 -------
 
