@@ -1,9 +1,9 @@
 # core reset distribution
 # synthesis and repair buffer the core reset as one long net, and on the first routed layout that gave a
 # chain of about 40 buffers that turned back on itself and missed recovery into tile 2. the tree is built
-# here instead from the loads' places: groups of at most reset_fanout loads are split off by halving the
-# longer side, each group gets a buffer at its centre, and the buffers are grouped again in the same way
-# up to one root buffer beside the synchronizer.
+# here instead from the loads' places. loads are grouped by the band between two SRAM rows of a column
+# that they stand in, or by the spine, so that no branch crosses an SRAM. each band's tree ends in a
+# buffer at its spine edge, and the spine carries the trunk from the synchronizer to these.
 proc split_by_place {points limit spread} {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
@@ -36,9 +36,66 @@ proc reset_driver {synchronizer} {
     error "no scan mode multiplexer behind $synchronizer"
 }
 
+# groups of at most limit points near each other, each with a buffer at its centre or at place_at, and
+# with repeaters every reset_span on the way to buffers below
+proc reset_tree_level {points limit spread master prefix repeat {place_at {}}} {
+    set block [ord::get_db_block]
+    set span [expr {round($::reset_span * $::dbu)}]
+    set repeater_master [[ord::get_db] findMaster [lindex $::reset_tree_cells 1]]
+    set next {}
+    set index 0
+    foreach group [split_by_place $points $limit $spread] {
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        if {[llength $place_at] == 2} {
+            lassign $place_at x y
+        } elseif {[llength $place_at] == 1} {
+            set x $place_at
+        }
+        set name ${prefix}_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm X] connect $net
+        lappend ::reset_tree_nets $net
+        set child 0
+        foreach point $group {
+            lassign $point child_x child_y iterm
+            incr child
+            set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+            set feed $net
+            set count [expr {$repeat ? int(ceil(double($length) / $span)) - 1 : 0}]
+            for {set step 1} {$step <= $count} {incr step} {
+                set share [expr {double($step) / ($count + 1)}]
+                set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater_${child}_$step]
+                $repeater setLocation [expr {round($x + $share * ($child_x - $x))}] \
+                    [expr {round($y + $share * ($child_y - $y))}]
+                $repeater setPlacementStatus PLACED
+                [$repeater findITerm A] connect $feed
+                set feed [odb::dbNet_create $block ${name}_repeater_${child}_${step}_net]
+                [$repeater findITerm X] connect $feed
+                lappend ::reset_tree_nets $feed
+                incr ::reset_tree_repeaters
+            }
+            $iterm disconnect
+            $iterm connect $feed
+        }
+        lappend next [list $x $y [$buffer findITerm A]]
+        incr index
+        incr ::reset_tree_buffers
+    }
+    return $next
+}
+
 proc build_reset_tree {synchronizer} {
     set block [ord::get_db_block]
-    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set driver [reset_driver $synchronizer]
     set root [$driver getNet]
 
@@ -68,91 +125,98 @@ proc build_reset_tree {synchronizer} {
         }
     }
 
-    # loads by place
-    set points {}
+    # SRAM columns and their rows
+    set die_middle [expr {[[$block getDieArea] xCenter]}]
+    set west_edge 0
+    set east_edge [[$block getDieArea] xMax]
+    set rows {west {} east {}}
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xCenter] < $die_middle} {
+            set west_edge [expr {max($west_edge, [$box xMax])}]
+            dict lappend rows west [$box yMin]
+        } else {
+            set east_edge [expr {min($east_edge, [$box xMin])}]
+            dict lappend rows east [$box yMin]
+        }
+    }
+
+    # loads by band
+    set bands [dict create]
+    set loads 0
     foreach iterm [$root getITerms] {
         if {$iterm eq $driver} {
             continue
         }
         lassign [[$iterm getInst] getLocation] x y
-        lappend points [list $x $y $iterm]
+        if {$x < $west_edge} {
+            set side west
+        } elseif {$x >= $east_edge} {
+            set side east
+        } else {
+            set side spine
+        }
+        set band $side
+        if {$side ne "spine"} {
+            set below 0
+            foreach bottom [dict get $rows $side] {
+                if {$bottom < $y} {
+                    incr below
+                }
+            }
+            append band _$below
+        }
+        dict lappend bands $band [list $x $y $iterm]
+        incr loads
     }
-    set loads [llength $points]
 
-    # leaves take up to reset_fanout loads, the branches above them up to reset_branching buffers, and a
-    # branch longer than reset_span gets repeaters along it
     set db [ord::get_db]
     set leaf_master [$db findMaster [lindex $::reset_tree_cells 0]]
     set branch_master [$db findMaster [lindex $::reset_tree_cells 1]]
     set root_master [$db findMaster [lindex $::reset_tree_cells 2]]
-    set span [expr {round($::reset_span * $dbu)}]
-    set level 0
-    set added 0
-    set repeaters 0
-    set tree_nets {}
-    while {$level == 0 || [llength $points] > 1} {
-        incr level
-        set limit [expr {$level == 1 ? $::reset_fanout : $::reset_branching}]
-        set spread [expr {$level == 1 ? round($::reset_leaf_spread * $dbu) : 1 << 40}]
-        set groups [split_by_place $points $limit $spread]
-        set next {}
-        set index 0
-        foreach group $groups {
-            set sum_x 0
-            set sum_y 0
-            foreach point $group {
-                incr sum_x [lindex $point 0]
-                incr sum_y [lindex $point 1]
-            }
-            set x [expr {$sum_x / [llength $group]}]
-            set y [expr {$sum_y / [llength $group]}]
-            set master [expr {$level == 1 ? $leaf_master : $branch_master}]
-            if {[llength $groups] == 1} {
-                lassign [[$driver getInst] getLocation] x y
-                set master $root_master
-            }
-            set name reset_tree_${level}_$index
-            set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block ${name}_net]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            [$buffer findITerm X] connect $net
-            lappend tree_nets $net
-            foreach point $group {
-                lassign $point child_x child_y iterm
-                set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
-                set feed $net
-                if {$level > 1 && $length > $span} {
-                    set count [expr {int(ceil(double($length) / $span)) - 1}]
-                    for {set step 1} {$step <= $count} {incr step} {
-                        set share [expr {double($step) / ($count + 1)}]
-                        set repeater_name ${name}_repeater_${child_x}_${child_y}_$step
-                        set repeater [odb::dbInst_create $block $branch_master $repeater_name]
-                        $repeater setLocation [expr {round($x + $share * ($child_x - $x))}] \
-                            [expr {round($y + $share * ($child_y - $y))}]
-                        $repeater setPlacementStatus PLACED
-                        [$repeater findITerm A] connect $feed
-                        set feed [odb::dbNet_create $block ${repeater_name}_net]
-                        [$repeater findITerm X] connect $feed
-                        lappend tree_nets $feed
-                        incr repeaters
-                    }
-                }
-                $iterm disconnect
-                $iterm connect $feed
-            }
-            lappend next [list $x $y [$buffer findITerm A]]
-            incr index
-            incr added
+    set spread [expr {round($::reset_leaf_spread * $::dbu)}]
+    set far [expr {1 << 40}]
+    set ::reset_tree_nets {}
+    set ::reset_tree_buffers 0
+    set ::reset_tree_repeaters 0
+
+    # leaves of up to reset_fanout loads, then each band's branches of up to reset_branching buffers, the
+    # last at the band's spine edge
+    set trunk_points {}
+    dict for {band points} $bands {
+        set points [reset_tree_level $points $::reset_fanout $spread $leaf_master reset_tree_${band}_1 0]
+        if {$band eq "spine"} {
+            lappend trunk_points {*}$points
+            continue
         }
-        set points $next
+        set edge [expr {[string match west* $band] ? $west_edge : $east_edge}]
+        set level 1
+        while {[llength $points] > $::reset_branching} {
+            incr level
+            set points [reset_tree_level $points $::reset_branching $far $branch_master reset_tree_${band}_$level 1]
+        }
+        lappend trunk_points {*}[reset_tree_level $points $::reset_branching $far $branch_master \
+            reset_tree_${band}_edge 1 [list $edge]]
     }
-    [lindex $points 0 2] connect $root
+
+    # trunk along the spine up to one root beside the synchronizer
+    set level 0
+    while {[llength $trunk_points] > $::reset_branching} {
+        incr level
+        set trunk_points [reset_tree_level $trunk_points $::reset_branching $far $branch_master \
+            reset_tree_trunk_$level 1]
+    }
+    set trunk_points [reset_tree_level $trunk_points $::reset_branching $far $root_master reset_tree_root 1 \
+        [[$driver getInst] getLocation]]
+    [lindex $trunk_points 0 2] connect $root
 
     # the tree's wires keep double spacing, so that switching wires beside them can't pull a reset low,
     # and later repairs leave the tree as built, since their buffers for the same hazard strung chains of
     # up to 20 cells into it
-    foreach net $tree_nets {
+    foreach net $::reset_tree_nets {
         assign_ndr -ndr reset_tree -net [$net getName]
         $net setDoNotTouch 1
         foreach iterm [$net getITerms] {
@@ -161,8 +225,8 @@ proc build_reset_tree {synchronizer} {
             }
         }
     }
-    puts "reset tree: $synchronizer drives $loads loads through $added buffers in $level levels and\
-        $repeaters repeaters, $removed buffers removed"
+    puts "reset tree: $synchronizer drives $loads loads in [dict size $bands] bands through\
+        $::reset_tree_buffers buffers and $::reset_tree_repeaters repeaters, $removed buffers removed"
 }
 
 create_ndr -name reset_tree -spacing *2
