@@ -202,6 +202,61 @@ clock_tree_synthesis -clk_nets $branch_nets -sink_clustering_size $clock_fanout 
     -no_tree_balance
 clock_tree_synthesis -clk_nets axi_clk -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
     -no_tree_balance
+
+# drivers over the fanout limit
+# the tree builder can hang more than clock_fanout subtrees on a branch driver. such a driver gets a twin
+# on the same input that takes the half of its loads on its far side.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $clock_fanout} {
+        continue
+    }
+    set inst [$driver getInst]
+    set input {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        }
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    lassign [$inst getLocation] driver_x driver_y
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    if {[lindex [list $driver_x $driver_y] $axis] > [lindex $sorted $half $axis]} {
+        lassign [list $far $near] near far
+    }
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    lassign [centre [lmap load $far {lindex $load 2}]] x y
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+    $twin setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $twin setPlacementStatus PLACED
+    foreach load $far {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $twin_net
+    }
+    puts "clock tree: [[$driver getInst] getName] drove [llength $loads] loads, its twin takes [llength $far]"
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -118,7 +118,7 @@ set antenna_margin 30
 set route_seed 1
 
 # eco
-set eco_margin 0.05
+set eco_margin 0.1
 set eco_hold_margin 0.05
 set eco_cap_margin 20
 
