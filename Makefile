@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
 .PHONY: all synth floorplan place clock_tree global_route detail_route eco route gds picture congestion-picture early check flow-check \
-	equiv equiv-place views model-test bench sim-lanes4 sum-wrap lanes-refused reset-x insertion-delay scan-shift own-checks faults ci \
+	equiv equiv-place views views-commit antenna-check model-test bench sim-lanes4 sum-wrap lanes-refused reset-x insertion-delay scan-shift own-checks faults ci \
 	signoff clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
@@ -166,22 +166,47 @@ $(BUILD_DIR)/equiv/%/pass: $(BUILD_DIR)/stamps/equiv_%.sha256 $(BUILD_DIR)/equiv
 		$(call layout_stage,scripts/equiv.tcl),equiv_$*_netlist)
 	$(call run,$(call prove_equal,layout,$(BUILD_DIR)/equiv/$*.v,$(BUILD_DIR)/equiv/$*,$(BUILD_DIR)/synth/synth.v),equiv_$*)
 
-# hand-off views
-# from the routed database, or from the one that VIEWS_FROM names (8_place gives estimated parasitics)
-VIEWS_FROM ?= 13_eco
-views_dir = $(BUILD_DIR)/views/$(VIEWS_FROM)
-views_session = VIEWS_DATABASE=$(BUILD_DIR)/$(VIEWS_FROM).odb VIEWS_DIR=$(views_dir)
-views: $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib)
+# hand-off views, from the signed-off database
+views_dir := $(BUILD_DIR)/views/13_eco
+views_session = VIEWS_DATABASE=$(BUILD_DIR)/13_eco.odb VIEWS_DIR=$(views_dir)
+views_written = $(addprefix $(views_dir)/,dseq.gds dseq.lef dseq.v dseq_physical.v dseq_slow.spef dseq_fast.spef \
+	dseq_func.sdc dseq_shift.sdc dseq_slow.lib dseq_fast.lib)
+views: $(views_written) $(views_dir)/read_back.pass
 
-inputs_views_$(VIEWS_FROM) = $(BUILD_DIR)/$(VIEWS_FROM).odb scripts/views.tcl constraints/shift.sdc $(LAYOUT_COMMON)
-$(views_dir)/dseq.lef: $(BUILD_DIR)/stamps/views_$(VIEWS_FROM).sha256
-	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_$(VIEWS_FROM))
+inputs_views_13_eco = $(BUILD_DIR)/13_eco.odb scripts/views.tcl scripts/pin_antenna.tcl flow/parasitics.tcl \
+	constraints/shift.sdc $(LAYOUT_COMMON)
+$(views_dir)/dseq.lef: $(BUILD_DIR)/stamps/views_13_eco.sha256
+	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_13_eco)
+
+$(addprefix $(views_dir)/,dseq.v dseq_physical.v dseq_slow.spef dseq_fast.spef dseq_func.sdc dseq_shift.sdc): \
+		$(views_dir)/dseq.lef
+	@test -f $@
 
 # one session a corner
-inputs_views_$(VIEWS_FROM)_slow = $(BUILD_DIR)/$(VIEWS_FROM).odb scripts/views_corner.tcl $(LAYOUT_COMMON)
-inputs_views_$(VIEWS_FROM)_fast = $(inputs_views_$(VIEWS_FROM)_slow)
-$(views_dir)/dseq_%.lib: $(BUILD_DIR)/stamps/views_$(VIEWS_FROM)_%.sha256
-	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_$(VIEWS_FROM)_$*)
+inputs_views_13_eco_slow = $(BUILD_DIR)/13_eco.odb $(views_dir)/dseq_slow.spef scripts/views_corner.tcl $(LAYOUT_COMMON)
+inputs_views_13_eco_fast = $(BUILD_DIR)/13_eco.odb $(views_dir)/dseq_fast.spef scripts/views_corner.tcl $(LAYOUT_COMMON)
+$(views_dir)/dseq_%.lib: $(BUILD_DIR)/stamps/views_13_eco_%.sha256
+	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_13_eco_$*)
+
+$(views_dir)/dseq.gds: $(BUILD_DIR)/final.gds
+	cp $< $@
+
+# each view read once by the tool that an integrator reads it with
+inputs_views_read_back = $(views_written) $(BUILD_DIR)/final.def scripts/views_read_back.sh \
+	$(wildcard scripts/read_back_*) flow/settings.tcl $(SRAM_LIBS)
+$(views_dir)/read_back.pass: $(BUILD_DIR)/stamps/views_read_back.sha256
+	@rm -f $@
+	$(call run,scripts/views_read_back.sh --def $(BUILD_DIR)/final.def $(views_dir),views_read_back)
+	@touch $@
+
+# the release's LEF and Liberty models, committed in views/
+views-commit: $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib read_back.pass)
+	cp $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) views/
+
+# antenna data of the LEF pins against the layout and the kit's cell LEF
+antenna-check: $(views_dir)/dseq.lef $(BUILD_DIR)/final.def
+	python3 scripts/check_pin_antenna.py --lef $(views_dir)/dseq.lef --def $(BUILD_DIR)/final.def \
+		--show fec_ready --show fec_valid $(GDS_LEFS)
 
 # checks
 early: $(BUILD_DIR)/place.def
@@ -222,10 +247,10 @@ insertion-delay: $(BUILD_DIR)/13_eco.odb
 scan-shift: $(BUILD_DIR)/13_eco.odb
 	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/13_eco.odb
 
-own-checks: reset-x insertion-delay scan-shift sim-lanes4 sum-wrap lanes-refused check
+own-checks: reset-x insertion-delay scan-shift sim-lanes4 sum-wrap lanes-refused check antenna-check
 
 # each own check fails on its deliberate bad input
-faults: $(BUILD_DIR)/8_place.odb
+faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(BUILD_DIR)/final.def
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x_fault --rtl-patch tests/faults/reset_x_output_count.patch; \
 		test $$? -eq 1
 	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay_fault $(BUILD_DIR)/8_place.odb; test $$? -eq 1
@@ -234,6 +259,16 @@ faults: $(BUILD_DIR)/8_place.odb
 	scripts/sum_wrap_sim.sh --work $(CHECKS_DIR)/sum_wrap_fault --rtl-patch tests/faults/sum_wrap_saturate.patch; \
 		test $$? -eq 1
 	scripts/lanes_refused.sh --work $(CHECKS_DIR)/lanes_refused_fault --values 4; test $$? -eq 1
+	mkdir -p $(CHECKS_DIR)/views_fault
+	sed '/^  PIN fec_ready$$/,/^  END fec_ready$$/d' $(views_dir)/dseq.lef > $(CHECKS_DIR)/views_fault/pin_removed.lef
+	python3 scripts/check_pin_antenna.py --lef $(CHECKS_DIR)/views_fault/pin_removed.lef --def $(BUILD_DIR)/final.def \
+		$(GDS_LEFS); test $$? -eq 1
+	sed '/^  PIN smp_valid$$/,/^  END smp_valid$$/ s/ANTENNAGATEAREA [0-9.]*/ANTENNAGATEAREA 0.0100/' $(views_dir)/dseq.lef \
+		> $(CHECKS_DIR)/views_fault/wrong_gate.lef
+	python3 scripts/check_pin_antenna.py --lef $(CHECKS_DIR)/views_fault/wrong_gate.lef --def $(BUILD_DIR)/final.def \
+		$(GDS_LEFS); test $$? -eq 1
+	sed 's/^  SIZE [0-9.]* BY/  SIZE 2500.00 BY/' $(views_dir)/dseq.lef > $(CHECKS_DIR)/views_fault/wrong_size.lef
+	python3 scripts/read_back_gds.py $(views_dir)/dseq.gds $(CHECKS_DIR)/views_fault/wrong_size.lef; test $$? -eq 1
 
 # continuous integration: functional checks, the flow through detailed routing, and the checks on its result
 ci:
