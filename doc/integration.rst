@@ -76,11 +76,35 @@ grid changes it little, but the chip's own drop adds to it.
 Antennas
 --------
 
-The LEF abstract carries no antenna values, so the chip's router can't judge
-the nets that cross the block's edge from it. Inside the block, each input
-pin's net has an antenna diode (sg13g2_antennanp) beside its first gate, so a
-chip wire joined to an input can't charge a gate of the block. The gates that
-the block's outputs drive at the chip are the chip's to protect.
+Every signal pin of the LEF abstract carries antenna data taken from the
+routed layout, written as the kit's cell LEF writes it (ANTENNAMODEL OXIDE1,
+LEF 5.8). The gate and diffusion areas are given on the pin's own layer.
+
+=========================  ===============================================
+LEF statement              value
+=========================  ===============================================
+ANTENNAGATEAREA            sum of the gate areas of every cell input on
+                           the pin's net
+ANTENNADIFFAREA            sum of the diffusion areas on the net: the
+                           antenna diode of an input, the driving cell's
+                           output of an output
+ANTENNAPARTIALMETALAREA    area of the net's routed metal inside the
+                           block, one statement a layer
+=========================  ===============================================
+
+Each input pin's net has an antenna diode (sg13g2_antennanp) beside its
+first gate, so its diffusion area is the diode's. The 14 input bits that no
+register reads (dseq interface, section Registers) reach no cell and carry
+no antenna data. The gates that the block's outputs drive at the chip are
+the chip's to protect.
+
+``make antenna-check``, which ``make signoff`` runs, computes the gate and
+diffusion areas of every signal pin again from the layout's DEF and the kit's
+cell LEF, and compares them with the LEF within 0.0001 um2. It fails on a
+missing or extra pin, a wrong direction, and a gate area without its antenna
+model, and ``make faults`` shows it failing on a LEF with one pin removed and
+on one with a wrong gate area. The metal areas are not computed again. The
+check only requires them on every pin whose net reaches a cell.
 
 Fill
 ----
@@ -92,10 +116,57 @@ to the chip's fill step, run on the merged layout.
 Views
 -----
 
-``make views`` writes, under build/dseq/views/: the GDS, the LEF abstract,
-Liberty timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-corners, the netlist, SPEF at each corner, and the SDC. Each Liberty model is
-written in a session with only its own corner loaded.
+``make views`` writes the hand-off views from the signed-off database into
+build/dseq/views/13_eco/ and reads each one back once with the tool that an
+integrator reads it with. A read-back fails on any error or warning, with
+two exceptions. The reset ports have no input delay and are bounded by
+set_max_delay, so STA lists the registers that they reach directly as
+unconstrained endpoints: the first stages of the four clocked reset
+synchronizers, and in shift mode also the AXI slave's live flop. The window
+SRAMs keep 48-bit sample pairs in 64-bit words, so read data bits 48 to 63
+drive no load and have no parasitics.
+
+======================  ======================  ===========================================
+view                    file                    read back
+======================  ======================  ===========================================
+layout                  dseq.gds                KLayout: dseq is the only top cell, every
+                                                placed cell has a layout, and the bounding
+                                                box is the LEF's size
+abstract                dseq.lef                OpenROAD read_lef with the kit's LEF, and
+                                                read_def of the layout: the size is the die,
+                                                and every port has a pin of the same
+                                                direction, use and shapes
+timing models           dseq_slow.lib,          OpenSTA: linked in a top with the block's
+                        dseq_fast.lib           ports and clocked, with paths reported into
+                                                and out of the model
+netlist                 dseq.v                  OpenSTA link_design, with the SPEF and SDC
+netlist with supplies   dseq_physical.v         OpenROAD link_design with the kit's LEF:
+                                                the layout's instance count, and VDD and
+                                                VSS on every instance
+parasitics              dseq_slow.spef,         OpenSTA with dseq.v: every driver annotated
+                        dseq_fast.spef
+constraints             dseq_func.sdc,          OpenSTA: func with the slow SPEF, shift
+                        dseq_shift.sdc          with the fast SPEF
+======================  ======================  ===========================================
+
+The GDS is the one that ``make gds`` writes. The netlist leaves out the
+filler and decap cells and keeps the antenna diodes, whose pins the SPEF
+reaches. The SPEF are the routed parasitics read as sign-off reads them: the
+extraction takes the via resistance of the technology LEF, and the slow and
+fast copies scale the wire capacitance by 1.12 and 0.88. The SDC are written
+back from the constraints of each mode, with the port budgets referred to
+register clock pins.
+
+Each Liberty model is written in a session with only its own corner and its
+SPEF loaded, because with two corners loaded the fast model takes the slow
+clock-to-output. It is timed from the functional constraints without
+set_driving_cell, because the model would otherwise count the clock port's
+driver into every arc.
+
+The LEF and the two Liberty models of the release are committed in views/.
+``make views-commit`` copies them there from the build, and sign-off fails
+when the committed copies differ from the ones just built. The GDS, the
+netlists, the SPEF and the SDC are not committed.
 
 Test
 ----
