@@ -269,6 +269,11 @@ faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(B
 		$(GDS_LEFS); test $$? -eq 1
 	sed 's/^  SIZE [0-9.]* BY/  SIZE 2500.00 BY/' $(views_dir)/dseq.lef > $(CHECKS_DIR)/views_fault/wrong_size.lef
 	python3 scripts/read_back_gds.py $(views_dir)/dseq.gds $(CHECKS_DIR)/views_fault/wrong_size.lef; test $$? -eq 1
+	mkdir -p $(CHECKS_DIR)/views_fault/pin_moved
+	sed '/^  PIN axi_clk$$/,/^  END axi_clk$$/ s/RECT  \([0-9.]*\) \([0-9.]*\) \([0-9.]*\)/RECT  1\1 \2 1\3/' \
+		$(views_dir)/dseq.lef > $(CHECKS_DIR)/views_fault/pin_moved/dseq.lef
+	READ_BACK_VIEWS=$(CHECKS_DIR)/views_fault/pin_moved READ_BACK_DEF=$(BUILD_DIR)/final.def \
+		openroad -no_init -no_splash -exit scripts/read_back_lef.tcl; test $$? -eq 1
 
 # continuous integration: functional checks, the flow through detailed routing, and the checks on its result
 ci:

@@ -125,6 +125,8 @@ unconstrained endpoints: the first stages of the four clocked reset
 synchronizers, and in shift mode also the AXI slave's live flop. The window
 SRAMs keep 48-bit sample pairs in 64-bit words, so read data bits 48 to 63
 drive no load and have no parasitics.
+``make faults`` shows the LEF read-back failing on a pin moved in the LEF, and
+the GDS read-back failing on a LEF of the wrong size.
 
 ======================  ======================  ===========================================
 view                    file                    read back
