@@ -9,7 +9,8 @@ RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
 .PHONY: all synth floorplan place clock_tree global_route detail_route eco route gds picture congestion-picture early check flow-check \
-	equiv equiv-place views views-commit antenna-check model-test bench sim-lanes4 sum-wrap lanes-refused reset-x insertion-delay scan-shift own-checks faults ci \
+	equiv equiv-place views views-commit antenna-check model-test bench sim-lanes4 sum-wrap lanes-refused reset-x insertion-delay \
+	scan-shift integration-check own-checks faults ci \
 	signoff clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
@@ -247,7 +248,15 @@ insertion-delay: $(BUILD_DIR)/13_eco.odb
 scan-shift: $(BUILD_DIR)/13_eco.odb
 	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/13_eco.odb
 
-own-checks: reset-x insertion-delay scan-shift sim-lanes4 sum-wrap lanes-refused check antenna-check
+# the macro from its LEF and Liberty models between stand-ins of its neighbours, against the flat reading
+# of the routed layout. the neighbours' registers are clocked as late as the macro's (dseq integration
+# notes, section Clocks); INTEGRATION_CLOCK=pins clocks them at the macro's clock pins instead.
+INTEGRATION_CLOCK ?= balanced
+integration_inputs = $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) $(BUILD_DIR)/final.def
+integration-check: $(integration_inputs)
+	scripts/integration_check.sh --work $(CHECKS_DIR)/integration --views $(views_dir) --clock $(INTEGRATION_CLOCK)
+
+own-checks: reset-x insertion-delay scan-shift integration-check sim-lanes4 sum-wrap lanes-refused check antenna-check
 
 # each own check fails on its deliberate bad input
 faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(BUILD_DIR)/final.def
