@@ -259,7 +259,7 @@ integration-check: $(integration_inputs)
 own-checks: reset-x insertion-delay scan-shift integration-check sim-lanes4 sum-wrap lanes-refused check antenna-check
 
 # each own check fails on its deliberate bad input
-faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(BUILD_DIR)/final.def
+faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(BUILD_DIR)/final.def $(integration_inputs)
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x_fault --rtl-patch tests/faults/reset_x_output_count.patch; \
 		test $$? -eq 1
 	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay_fault $(BUILD_DIR)/8_place.odb; test $$? -eq 1
@@ -283,6 +283,8 @@ faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(B
 		$(views_dir)/dseq.lef > $(CHECKS_DIR)/views_fault/pin_moved/dseq.lef
 	READ_BACK_VIEWS=$(CHECKS_DIR)/views_fault/pin_moved READ_BACK_DEF=$(BUILD_DIR)/final.def \
 		openroad -no_init -no_splash -exit scripts/read_back_lef.tcl; test $$? -eq 1
+	scripts/integration_check.sh --work $(CHECKS_DIR)/integration_fault --views $(views_dir) --clock balanced \
+		--edit tests/faults/integration_setup_longer.py; test $$? -eq 1
 
 # continuous integration: functional checks, the flow through detailed routing, and the checks on its result
 ci:
