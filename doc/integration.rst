@@ -170,6 +170,128 @@ The LEF and the two Liberty models of the release are committed in views/.
 when the committed copies differ from the ones just built. The GDS, the
 netlists, the SPEF and the SDC are not committed.
 
+Integration timing
+------------------
+
+``make integration-check`` times the macro from its views alone, as the chip
+will see it. A small top links the LEF abstract and the Liberty model of one
+corner with stand-ins of the three neighbours, built from the kit's standard
+cells, and is timed in one session a corner with the uncertainty and derates
+of the specification. The same session compares the model at every port with
+the flat reading of the routed layout.
+
+=============  ======  ==============================================  ========
+neighbour      edge    stand-in                                        budget
+=============  ======  ==============================================  ========
+channelizer    west    launch registers on smp_valid, smp_chan and     3.0 ns
+                       smp_data, a capture register on smp_ready
+FEC            east    a launch register on fec_ready, capture         4.33 ns
+                       registers on the symbol outputs
+AXI master     north   launch registers on the s_axi inputs, capture   6.7 ns
+                       registers on the outputs, on axi_clk
+=============  ======  ==============================================  ========
+
+Each launch register has no clock-to-output delay and drives its pin through
+sg13g2_buf_4, whose delay is set with set_assigned_delay to the budget for
+setup and to 0 for hold (the minimum input delay of the constraints). Each
+capture register has its setup and hold set to 0 with set_assigned_check and
+takes the data through a buffer set the same way, and the output net carries
+20 fF. The stand-ins are not derated, so the budgets are exact. clk and
+axi_clk come from one clock port, axi_clk through a divide-by-two register
+with no delay, and both are propagated with the top's wires ideal. The macro
+is not placed. The LEF is read for its pins, and the check fails unless every
+signal pin belongs to exactly one port group, in the group's direction and on
+its edge. Note that the model carries the derates in its setup and hold arcs
+but not in its clock-to-output arcs, so the top derates the macro's delay
+arcs and leaves its check arcs alone. With ideal clocks the timer would take
+the model's clock tree path out of every arc.
+
+The flat reading takes the routed DEF, the routed SPEF of the corner and the
+functional constraints. For each port it gives the required time of the
+worst path from an input and the arrival at an output, for setup and for
+hold, counted from the clock at its own port. The top gives the same figures
+at the macro pin, counted from the clock at the macro's clock pin. The check
+fails where the two differ by more than 0.1 ns in any of the four figures at
+either corner, where one side has a path that the other lacks, on setup
+slack below 0 at the slow corner, and on hold slack below 0 at the fast
+corner. The reset and test ports are not timed, and the fourteen unread AXI
+inputs have no path on either side.
+
+The neighbours' registers can be clocked in two ways (``INTEGRATION_CLOCK``).
+At the pins, they see the edge that reaches the macro's clock pins, which is
+the default. Balanced, they see it as late as the macro's registers do, by the
+latest clock tree path of the model (clk 2.093 ns slow and 0.974 ns fast,
+against a register mean of 2.032 ns and 0.916 ns in the flat reading).
+
+The figures below come from the views and routed layout of run 10. Slack is
+the worst of the group in ns, setup at the slow corner and hold at the fast
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, at the pins
+     - hold, at the pins
+     - setup, balanced
+     - hold, balanced
+   * - smp_valid, smp_chan, smp_data
+     - +2.685
+     - -0.664
+     - +0.592
+     - +0.310
+   * - smp_ready
+     - -0.712
+     - +1.392
+     - +1.381
+     - +0.418
+   * - fec_ready
+     - +2.343
+     - -0.683
+     - +0.250
+     - +0.291
+   * - fec_valid, fec_soft_i, fec_soft_q, fec_decision, fec_chan
+     - -1.371
+     - +1.221
+     - +0.723
+     - +0.247
+   * - s_axi inputs
+     - +5.839
+     - -0.632
+     - +3.745
+     - +0.276
+   * - s_axi outputs
+     - +2.462
+     - +1.041
+     - +4.555
+     - +0.133
+
+With the neighbours clocked at the pins the check fails. The symbol outputs
+miss the FEC's 4.33 ns by 1.371 ns, smp_ready misses the channelizer's 3.0 ns
+by 0.712 ns, and every input misses hold by 0.63 to 0.68 ns at the fast
+corner. The port budgets count from the mean clock arrival at the macro's
+registers, so they hold only where the neighbours' registers are clocked
+about as late as the macro's. Balanced, every group passes, with slack close
+to the flat reading's own.
+
+The model differs most from the flat reading at the outputs, where its
+clock-to-output at the slow corner is up to 0.091 ns shorter (smp_ready, and
+0.088 ns at s_axi_rvalid). This is optimistic for setup and pessimistic for
+hold. At the inputs the difference stays within 0.045 ns, and at the fast
+corner within 0.027 ns. The views are written from their own extraction,
+which takes a lower via resistance than the flow's reading of the routed
+parasitics. A separate flat reading with the views' SPEF put 0.033 ns of the
+0.071 ns at fec_valid down to that.
+
+``make faults`` runs the check balanced on views whose fec_ready setup arc is
+0.5 ns longer in both models. It fails with -0.250 ns of setup slack at the
+slow corner and a difference of 0.511 ns (slow) and 0.501 ns (fast) to the
+flat reading.
+
+The check does not model the chip's clock tree, so the skew between a
+neighbour and the macro is exactly the chosen reading, and it does not time
+the chip's wires, the reset and test ports, or the shift mode.
+
 Test
 ----
 
