@@ -14,6 +14,11 @@ foreach {layers adjustment} $route_adjustments {
 # eco_cap_margin percent of capacitance in hand
 remove_fillers
 read_routed_parasitics eco
+
+# port budgets count from the mean clock arrival, so the constraints are read again on the routed
+# parasitics. read on the estimates of the layout's first session, the reference register stood 0.117 ns
+# early, and a fec_ready path that the flow read at +0.12 ns met sign-off by 0.025 ns.
+read_sdc constraints/func.sdc
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -75,6 +80,7 @@ check_antennas -report_file $reports/final_antennas.txt
 
 # routed timing
 read_routed_parasitics final
+read_sdc constraints/func.sdc
 report_worst_slack -max -digits 3 > $reports/final_summary.txt
 report_tns -max -digits 3 >> $reports/final_summary.txt
 report_worst_slack -min -digits 3 >> $reports/final_summary.txt

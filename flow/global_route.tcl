@@ -53,6 +53,8 @@ global_route -congestion_report_file $reports/congestion.rpt
 # between branches up to 0.16 ns worse than these estimates. only the nets that the repair touches are
 # routed again, because a second full route took over ten minutes and led long nets round the spine.
 estimate_parasitics -global_routing
+# port budgets follow the clock arrivals on the routed estimates
+read_sdc constraints/func.sdc
 global_route -start_incremental
 repair_design -cap_margin $design_margin -slew_margin $design_margin
 repair_timing -setup -setup_margin 0

@@ -163,6 +163,7 @@ set build_dir $work
 set both_corners 1
 source flow/parasitics.tcl
 read_routed_parasitics routed
+read_sdc constraints/func.sdc
 foreach {key side} {setup max hold min} {
     set text [with_output_to_variable report [list report_worst_slack -$side -digits 3]]
     set slack [lindex $report end]
