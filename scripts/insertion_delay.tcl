@@ -150,6 +150,59 @@ if {[dict size $means] == 2} {
             $balance]
     }
 }
+# port registers
+# the registers that an input port reaches and those that reach an output port, by port group, for the
+# chip's tree to be balanced against. they must be among the sinks above.
+set arrivals {}
+dict for {clock entries} $found {
+    foreach entry $entries {
+        lassign $entry arrival kind pin
+        dict set arrivals $pin $arrival
+    }
+}
+puts "port registers at the $corner corner"
+puts [format "%-8s %-8s %9s %8s %8s %8s" group clock registers min_ns mean_ns max_ns]
+foreach {group patterns} {smp {smp_*} fec {fec_*} s_axi {s_axi_*}} {
+    set inputs [get_ports -quiet -filter "direction == input" $patterns]
+    set outputs [get_ports -quiet -filter "direction == output" $patterns]
+    set registers {}
+    set cells {}
+    if {[llength $inputs]} {
+        lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells]
+    }
+    if {[llength $outputs]} {
+        lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+        if {[get_full_name $cell] ne ""} {
+            dict set registers [get_full_name $cell] 1
+        }
+    }
+    set by_clock {}
+    foreach register [dict keys $registers] {
+        set clock_pin ""
+        foreach pin [get_pins -of_objects [get_cells $register]] {
+            if {[dict exists $arrivals [get_full_name $pin]]} {
+                set clock_pin [get_full_name $pin]
+            }
+        }
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set domain [get_name [lindex [get_property [get_pins $clock_pin] clock_domains] 0]]
+        dict lappend by_clock $domain [dict get $arrivals $clock_pin]
+    }
+    if {![dict size $by_clock]} {
+        lappend misses "no clocked register at the $group ports"
+        continue
+    }
+    dict for {clock values} $by_clock {
+        puts [format "%-8s %-8s %9d %8.3f %8.3f %8.3f" $group $clock [llength $values] \
+            [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [tcl::mathfunc::max {*}$values]]
+    }
+}
+
 foreach name [lrange $unclocked 0 9] {
     puts "no clock reaches $name"
 }
