@@ -11,7 +11,7 @@ LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS
 .PHONY: all synth floorplan place clock_tree global_route detail_route eco route gds picture congestion-picture early check flow-check \
 	equiv equiv-place views views-commit antenna-check model-test bench sim-lanes4 sum-wrap lanes-refused reset-x insertion-delay \
 	scan-shift integration-check own-checks faults ci \
-	signoff clean FORCE
+	signoff release clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
@@ -293,6 +293,11 @@ ci:
 # the whole sign-off from a clean build
 signoff: all views equiv
 	signoff run signoff/dseq.toml -j $(THREADS) --out build/signoff/dseq
+	$(MAKE) own-checks
+
+# the release bars: the same checks, with nothing left open
+release: all views equiv
+	signoff run signoff/dseq.toml --release -j $(THREADS) --out build/signoff/dseq.release
 	$(MAKE) own-checks
 
 clean:

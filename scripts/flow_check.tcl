@@ -58,8 +58,11 @@ puts $listing $report
 close $listing
 # an input port that drives nothing (unused address and write data bits) is listed once its delay has a
 # reference pin, although no path starts there, so it is left out
+# a register pin whose only paths are bounded by set_max_delay (the reset ports' first synchronizer stages)
+# is listed too, and is counted as constrained where every path to it has that bound
 set endpoints {}
 set unloaded 0
+set bounded 0
 foreach line [split $report \n] {
     if {![string match "  *" $line]} {
         continue
@@ -70,9 +73,24 @@ foreach line [split $report \n] {
         incr unloaded
         continue
     }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set ends [find_timing_paths -to $pin -path_delay max]
+        set delay_bound [expr {[llength $ends] > 0}]
+        foreach path_end $ends {
+            if {![$path_end is_path_delay] || [$path_end is_unconstrained]} {
+                set delay_bound 0
+            }
+        }
+        if {$delay_bound} {
+            incr bounded
+            continue
+        }
+    }
     lappend endpoints $name
 }
-result unconstrained [llength $endpoints] "[join [lrange $endpoints 0 4] { }] ($unloaded unloaded inputs left out)"
+result unconstrained [llength $endpoints] "[join [lrange $endpoints 0 4] { }] ($unloaded unloaded inputs left out,\
+    $bounded pins bounded by set_max_delay alone)"
 
 # macros
 # each SRAM is placed and fixed, on the manufacturing grid, inside the core and clear of the others
