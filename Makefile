@@ -249,17 +249,20 @@ scan-shift: $(BUILD_DIR)/13_eco.odb
 	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/13_eco.odb
 
 # the macro from its LEF and Liberty models between stand-ins of its neighbours, against the flat reading
-# of the routed layout. the neighbours' registers are clocked as late as the macro's (dseq integration
-# notes, section Clocks); INTEGRATION_CLOCK=pins clocks them at the macro's clock pins instead.
-INTEGRATION_CLOCK ?= balanced
+# of the routed layout. the neighbours' registers are clocked at the mean arrival of the macro's, from the
+# insertion delay check (dseq integration notes, section Clocks); INTEGRATION_CLOCK=pins clocks them at the
+# macro's clock pins instead.
+INTEGRATION_CLOCK ?= mean
 integration_inputs = $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) $(BUILD_DIR)/final.def
-integration-check: $(integration_inputs)
-	scripts/integration_check.sh --work $(CHECKS_DIR)/integration --views $(views_dir) --clock $(INTEGRATION_CLOCK)
+integration-check: $(integration_inputs) insertion-delay
+	scripts/integration_check.sh --work $(CHECKS_DIR)/integration --views $(views_dir) --clock $(INTEGRATION_CLOCK) \
+		--latency $(CHECKS_DIR)/insertion_delay
 
 own-checks: reset-x insertion-delay scan-shift integration-check sim-lanes4 sum-wrap lanes-refused check antenna-check
 
 # each own check fails on its deliberate bad input
-faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(BUILD_DIR)/final.def $(integration_inputs)
+faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(BUILD_DIR)/final.def $(integration_inputs) \
+	insertion-delay
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x_fault --rtl-patch tests/faults/reset_x_output_count.patch; \
 		test $$? -eq 1
 	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay_fault $(BUILD_DIR)/8_place.odb; test $$? -eq 1
@@ -283,8 +286,8 @@ faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(B
 		$(views_dir)/dseq.lef > $(CHECKS_DIR)/views_fault/pin_moved/dseq.lef
 	READ_BACK_VIEWS=$(CHECKS_DIR)/views_fault/pin_moved READ_BACK_DEF=$(BUILD_DIR)/final.def \
 		openroad -no_init -no_splash -exit scripts/read_back_lef.tcl; test $$? -eq 1
-	scripts/integration_check.sh --work $(CHECKS_DIR)/integration_fault --views $(views_dir) --clock balanced \
-		--edit tests/faults/integration_setup_longer.py; test $$? -eq 1
+	scripts/integration_check.sh --work $(CHECKS_DIR)/integration_fault --views $(views_dir) --clock mean \
+		--latency $(CHECKS_DIR)/insertion_delay --edit tests/faults/integration_setup_longer.py; test $$? -eq 1
 
 # continuous integration: functional checks, the flow through detailed routing, and the checks on its result
 ci:

@@ -8,7 +8,8 @@ work=$BUILD_DIR/checks/integration
 views=$BUILD_DIR/views/13_eco
 def=$BUILD_DIR/final.def
 spef=$BUILD_DIR/final_CORNER.spef
-clock=pins
+clock=mean
+latency=$BUILD_DIR/checks/insertion_delay
 edit=""
 while [ $# -gt 0 ]; do
     case $1 in
@@ -17,9 +18,10 @@ while [ $# -gt 0 ]; do
         --def) def=$2; shift 2 ;;
         --spef) spef=$2; shift 2 ;;
         --clock) clock=$2; shift 2 ;;
+        --latency) latency=$2; shift 2 ;;
         --edit) edit=$2; shift 2 ;;
         *) echo "usage: scripts/integration_check.sh [--work DIR] [--views DIR] [--def FILE] [--spef PATTERN]" \
-               "[--clock pins|balanced] [--edit SCRIPT]" >&2
+               "[--clock pins|mean] [--latency DIR] [--edit SCRIPT]" >&2
            exit 2 ;;
     esac
 done
@@ -64,8 +66,20 @@ for corner in slow fast; do
     fi
     grep "^flat $corner: " "$work/flat_$corner.log"
 
+    # mean clock arrivals of the macro's registers at this corner, from the insertion delay check's log
+    arrivals=""
+    if [ "$clock" = mean ]; then
+        log=$latency/$corner.log
+        [ -f "$log" ] || cannot_run "missing $log"
+        for name in clk axi_clk; do
+            value=$(awk -v name=$name '/^clock +sinks/ {table = 1; next} table && $1 == name {print $7; exit}' "$log")
+            [[ "$value" =~ ^[0-9]+\.[0-9]+$ ]] || cannot_run "no mean arrival of $name in $log"
+            arrivals="$arrivals $name $value"
+        done
+    fi
+
     INTEGRATION_CORNER=$corner INTEGRATION_VIEWS=$work/views INTEGRATION_WORK=$work INTEGRATION_CLOCK=$clock \
-        INTEGRATION_FLAT=$work/flat_$corner.txt \
+        INTEGRATION_LATENCY="$arrivals" INTEGRATION_FLAT=$work/flat_$corner.txt \
         timeout 600 openroad -no_init -exit scripts/integration_timing.tcl > "$work/top_$corner.log" 2>&1
     status=$?
     echo "integration_check: top $corner, exit $status after $(( $(date +%s) - start )) s, log $work/top_$corner.log"

@@ -24,14 +24,16 @@ report_worst_slack -min -digits 3
 # pins, so every figure below is taken from the clock's arrival at its own port. the timer counts the
 # driver on the port's own line of a report.
 set clock_ports {}
+set clock_slews {}
 foreach {clock port} {clk fec_valid axi_clk s_axi_rvalid} {
     foreach side {max min} {
         with_output_to_variable text [list report_checks -to $port -path_delay $side \
-            -format full_clock_expanded -digits 6]
-        if {![regexp -line "^\\s.*\\s(\\S+) \\^ $clock \\(in\\)\$" $text -> time]} {
+            -format full_clock_expanded -fields {slew} -digits 6]
+        if {![regexp -line "^\\s.*\\s(\\S+)\\s+\\S+\\s+(\\S+) \\^ $clock \\(in\\)\$" $text -> slew time]} {
             error "no rising $clock at its port on the $side path to $port"
         }
         dict set clock_ports $clock $side $time
+        dict set clock_slews $clock slew_$side $slew
     }
     puts "flat $corner: $clock at its port [dict get $clock_ports $clock max] ns late,\
         [dict get $clock_ports $clock min] ns early, register mean [mean_clock_arrival $clock] ns"
@@ -41,6 +43,9 @@ foreach {clock port} {clk fec_valid axi_clk s_axi_rvalid} {
 # an input gives the required time of its worst path at the port, an output the arrival at the port. an
 # input that reaches no register gets no figure
 set file [open $figures w]
+dict for {clock slews} $clock_slews {
+    puts $file [list $clock $slews]
+}
 foreach port [get_ports {smp_* fec_* s_axi_*}] {
     set name [get_full_name $port]
     set clock [expr {[string match s_axi_* $name] ? "axi_clk" : "clk"}]

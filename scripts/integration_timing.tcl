@@ -160,49 +160,53 @@ close $file
 read_verilog $top
 link_design dseq_integration
 
+# flat figures
+set flat [dict create]
+set file [open $flat_figures]
+while {[gets $file line] >= 0} {
+    dict set flat {*}$line
+}
+close $file
+foreach clock {clk axi_clk} {
+    if {![dict exists $flat $clock slew_max] || ![dict exists $flat $clock slew_min]} {
+        error "the flat figures give no transition of $clock at its port"
+    }
+}
+
 # clocks
 # one source, with axi_clk divided by two and edge aligned with clk at the macro pins. the clocks are
 # propagated, because with ideal clocks the timer takes the model's clock tree path out of its arcs and
-# times the macro as if its registers sat at the pins. the divider adds no delay and no transition, and the
-# top's wires are ideal.
+# times the macro as if its registers sat at the pins. the divider adds no delay, and the top's wires are
+# ideal. each clock reaches the macro with the transition that the flat reading gives it at its port, since
+# the model's clock-to-output grows with it (0.1 ns from an ideal edge at smp_ready, slow corner).
 create_clock -name clk -period 6.666 [get_ports clock]
 create_generated_clock -name axi_clk -source [get_ports clock] -divide_by 2 [get_pins axi_divider/Q]
 set_propagated_clock [all_clocks]
 set_assigned_delay -cell -from axi_divider/CLK -to axi_divider/Q 0.0
-set_assigned_transition 0.0 [get_pins axi_divider/Q]
+foreach side {max min} {
+    set_input_transition -$side [dict get $flat clk slew_$side] [get_ports clock]
+    set_assigned_transition -$side [dict get $flat axi_clk slew_$side] [get_pins axi_divider/Q]
+}
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # neighbour registers
-# at the pins, the neighbours' registers see the edge that the macro's clock pins see. balanced, they see it
-# as late as the macro's registers do, read from the latest clock tree path of the macro's Liberty model.
-# the first table entry is for the ideal transition that the top gives its clocks
-proc tree_path {lib clock} {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set start [string first "pin(\"$clock\")" $text]
-    set end [string first "\n    pin(" $text [expr {$start + 1}]]
-    set body [string range $text $start $end]
-    set values {}
-    foreach {match table} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"} $body] {
-        lappend values [lindex [split $table ,] 0]
-    }
-    foreach {match table} [regexp -all -inline {max_clock_tree_path;[^\}]*\}\s*cell_fall\([^)]*\)\s*\{\s*values\("([^"]*)"} $body] {
-        lappend values [lindex [split $table ,] 0]
-    }
-    if {[llength $values] != 2} {
-        error "no max_clock_tree_path of $clock in $lib"
-    }
-    return [tcl::mathfunc::max {*}$values]
-}
+# at the pins, the neighbours' registers see the edge that the macro's clock pins see. at the mean, they see
+# it when the macro's registers do on average, the arrival that the port budgets count from, given for each
+# clock and corner by the macro's clock insertion delay (dseq integration notes, section Clocks)
 set latency {clk 0.0 axi_clk 0.0}
-if {$neighbour_clock eq "balanced"} {
-    foreach clock {clk axi_clk} {
-        dict set latency $clock [tree_path $macro_lib $clock]
+if {$neighbour_clock eq "mean"} {
+    foreach {clock value} $::env(INTEGRATION_LATENCY) {
+        if {$clock ni {clk axi_clk} || ![string is double -strict $value]} {
+            error "INTEGRATION_LATENCY holds '$::env(INTEGRATION_LATENCY)', not clk and axi_clk arrivals"
+        }
+        dict set latency $clock $value
+    }
+    if {[llength $::env(INTEGRATION_LATENCY)] != 4} {
+        error "INTEGRATION_LATENCY holds '$::env(INTEGRATION_LATENCY)', not clk and axi_clk arrivals"
     }
 } elseif {$neighbour_clock ne "pins"} {
-    error "INTEGRATION_CLOCK is pins or balanced, not $neighbour_clock"
+    error "INTEGRATION_CLOCK is pins or mean, not $neighbour_clock"
 }
 puts "integration $corner: neighbour registers clocked at the $neighbour_clock, clk [dict get $latency clk] ns and axi_clk [dict get $latency axi_clk] ns after the macro pins"
 set_assigned_delay -cell -from neighbour_clock_tree/A -to neighbour_clock_tree/X [dict get $latency clk]
@@ -253,12 +257,6 @@ report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -d
 # figures at a macro pin count from the edge at the macro's clock pins, as the flat figures count from the
 # clock at its port
 set check [dict get {slow max fast min} $corner]
-set flat [dict create]
-set file [open $flat_figures]
-while {[gets $file line] >= 0} {
-    dict set flat {*}$line
-}
-close $file
 set passed 1
 dict for {group names} $members {
     lassign [dict get $groups $group] clock side direction budget
