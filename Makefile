@@ -8,10 +8,9 @@ export BUILD_DIR := build/dseq
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
-.PHONY: all synth floorplan place clock_tree global_route detail_route eco route gds picture congestion-picture early check flow-check \
-	equiv equiv-place views views-commit antenna-check model-test bench sim-lanes4 sum-wrap lanes-refused reset-x insertion-delay \
-	scan-shift integration-check own-checks faults ci \
-	signoff release clean FORCE
+.PHONY: all synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
+	early check flow-check equiv equiv-place views views-commit antenna-check model-test bench sim-lanes4 sum-wrap \
+	lanes-refused reset-x insertion-delay scan-shift integration-check own-checks faults ci signoff release clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
@@ -24,6 +23,7 @@ clock_tree: $(BUILD_DIR)/9_clock_tree.odb
 global_route: $(BUILD_DIR)/10_global_route.odb
 detail_route: $(BUILD_DIR)/11_detail_route.odb
 eco: $(BUILD_DIR)/13_eco.odb
+metal_fill: $(BUILD_DIR)/14_metal_fill.odb
 route: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/floorplan.png
@@ -94,7 +94,7 @@ $(BUILD_DIR)/8_place.odb: $(BUILD_DIR)/stamps/8_place.sha256
 $(BUILD_DIR)/place.def: $(BUILD_DIR)/8_place.odb
 	@test -f $@
 
-# clock trees, routing and fill
+# clock trees, routing and filler cells
 inputs_9_clock_tree = $(BUILD_DIR)/8_place.odb flow/clock_tree.tcl $(LAYOUT_COMMON)
 $(BUILD_DIR)/9_clock_tree.odb: $(BUILD_DIR)/stamps/9_clock_tree.sha256
 	$(call run,$(call layout_stage,flow/clock_tree.tcl),9_clock_tree)
@@ -116,7 +116,13 @@ inputs_13_eco = $(BUILD_DIR)/12_fill.odb flow/eco.tcl flow/parasitics.tcl $(LAYO
 $(BUILD_DIR)/13_eco.odb: $(BUILD_DIR)/stamps/13_eco.sha256
 	$(call run,$(call layout_stage,flow/eco.tcl),13_eco)
 
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/13_eco.odb
+# metal fill, and the final database with its checks and routed timing
+inputs_14_metal_fill = $(BUILD_DIR)/13_eco.odb flow/metal_fill.tcl flow/fill_rules.json flow/parasitics.tcl \
+	$(LAYOUT_COMMON)
+$(BUILD_DIR)/14_metal_fill.odb: $(BUILD_DIR)/stamps/14_metal_fill.sha256
+	$(call run,$(call layout_stage,flow/metal_fill.tcl),14_metal_fill)
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/14_metal_fill.odb
 	@test -f $@
 
 # GDS from the kit's cell and SRAM layouts
@@ -151,7 +157,7 @@ $(BUILD_DIR)/congestion.png: $(BUILD_DIR)/stamps/congestion_picture.sha256
 
 # equivalence with the RTL
 # layout netlists are proved in functional mode, with scan_en held low
-equiv: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/13_eco/pass
+equiv: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/14_metal_fill/pass
 equiv-place: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/8_place/pass
 
 inputs_equiv_synth = $(BUILD_DIR)/synth/synth.v $(RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
@@ -161,33 +167,33 @@ $(BUILD_DIR)/equiv/synth/pass: $(BUILD_DIR)/stamps/equiv_synth.sha256
 # a layout netlist is proved against the synthesized netlist once that has passed against the RTL
 inputs_equiv_layout = $(BUILD_DIR)/synth/synth.v scripts/equiv.tcl flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
 inputs_equiv_8_place = $(BUILD_DIR)/8_place.odb $(inputs_equiv_layout)
-inputs_equiv_13_eco = $(BUILD_DIR)/13_eco.odb $(inputs_equiv_layout)
+inputs_equiv_14_metal_fill = $(BUILD_DIR)/14_metal_fill.odb $(inputs_equiv_layout)
 $(BUILD_DIR)/equiv/%/pass: $(BUILD_DIR)/stamps/equiv_%.sha256 $(BUILD_DIR)/equiv/synth/pass
 	$(call run,EQUIV_DATABASE=$(BUILD_DIR)/$*.odb EQUIV_NETLIST=$(BUILD_DIR)/equiv/$*.v \
 		$(call layout_stage,scripts/equiv.tcl),equiv_$*_netlist)
 	$(call run,$(call prove_equal,layout,$(BUILD_DIR)/equiv/$*.v,$(BUILD_DIR)/equiv/$*,$(BUILD_DIR)/synth/synth.v),equiv_$*)
 
 # hand-off views, from the signed-off database
-views_dir := $(BUILD_DIR)/views/13_eco
-views_session = VIEWS_DATABASE=$(BUILD_DIR)/13_eco.odb VIEWS_DIR=$(views_dir)
+views_dir := $(BUILD_DIR)/views/14_metal_fill
+views_session = VIEWS_DATABASE=$(BUILD_DIR)/14_metal_fill.odb VIEWS_DIR=$(views_dir)
 views_written = $(addprefix $(views_dir)/,dseq.gds dseq.lef dseq.v dseq_physical.v dseq_slow.spef dseq_fast.spef \
 	dseq_func.sdc dseq_shift.sdc dseq_slow.lib dseq_fast.lib)
 views: $(views_written) $(views_dir)/read_back.pass
 
-inputs_views_13_eco = $(BUILD_DIR)/13_eco.odb scripts/views.tcl scripts/pin_antenna.tcl flow/parasitics.tcl \
+inputs_views_14_metal_fill = $(BUILD_DIR)/14_metal_fill.odb scripts/views.tcl scripts/pin_antenna.tcl flow/parasitics.tcl \
 	constraints/shift.sdc $(LAYOUT_COMMON)
-$(views_dir)/dseq.lef: $(BUILD_DIR)/stamps/views_13_eco.sha256
-	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_13_eco)
+$(views_dir)/dseq.lef: $(BUILD_DIR)/stamps/views_14_metal_fill.sha256
+	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_14_metal_fill)
 
 $(addprefix $(views_dir)/,dseq.v dseq_physical.v dseq_slow.spef dseq_fast.spef dseq_func.sdc dseq_shift.sdc): \
 		$(views_dir)/dseq.lef
 	@test -f $@
 
 # one session a corner
-inputs_views_13_eco_slow = $(BUILD_DIR)/13_eco.odb $(views_dir)/dseq_slow.spef scripts/views_corner.tcl $(LAYOUT_COMMON)
-inputs_views_13_eco_fast = $(BUILD_DIR)/13_eco.odb $(views_dir)/dseq_fast.spef scripts/views_corner.tcl $(LAYOUT_COMMON)
-$(views_dir)/dseq_%.lib: $(BUILD_DIR)/stamps/views_13_eco_%.sha256
-	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_13_eco_$*)
+inputs_views_14_metal_fill_slow = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_slow.spef scripts/views_corner.tcl $(LAYOUT_COMMON)
+inputs_views_14_metal_fill_fast = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_fast.spef scripts/views_corner.tcl $(LAYOUT_COMMON)
+$(views_dir)/dseq_%.lib: $(BUILD_DIR)/stamps/views_14_metal_fill_%.sha256
+	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_14_metal_fill_$*)
 
 $(views_dir)/dseq.gds: $(BUILD_DIR)/final.gds
 	cp $< $@
@@ -216,8 +222,8 @@ early: $(BUILD_DIR)/place.def
 check: $(BUILD_DIR)/place.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) flow/settings.tcl
 
-flow-check: $(BUILD_DIR)/13_eco.odb
-	scripts/flow_check.sh $(BUILD_DIR)/13_eco.odb
+flow-check: $(BUILD_DIR)/14_metal_fill.odb
+	scripts/flow_check.sh $(BUILD_DIR)/14_metal_fill.odb
 
 # simulation and the project's own checks
 CHECKS_DIR := $(BUILD_DIR)/checks
@@ -239,14 +245,14 @@ lanes-refused:
 reset-x:
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
 
-# the routed parasitics of the ECO stage, the nominal extraction standing in at the typical corner
-insertion-delay: $(BUILD_DIR)/13_eco.odb
+# the routed parasitics of the final database, the nominal extraction standing in at the typical corner
+insertion-delay: $(BUILD_DIR)/14_metal_fill.odb
 	ln -sf final.spef $(BUILD_DIR)/final_typ.spef
 	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay --spef $(BUILD_DIR)/final_CORNER.spef \
-		$(BUILD_DIR)/13_eco.odb
+		$(BUILD_DIR)/14_metal_fill.odb
 
-scan-shift: $(BUILD_DIR)/13_eco.odb
-	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/13_eco.odb
+scan-shift: $(BUILD_DIR)/14_metal_fill.odb
+	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/14_metal_fill.odb
 
 # the macro from its LEF and Liberty models between stand-ins of its neighbours, against the flat reading
 # of the routed layout. the neighbours' registers are clocked at the mean arrival of the macro's, from the

@@ -117,7 +117,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the signed-off database into
-build/dseq/views/13_eco/ and reads each one back once with the tool that an
+build/dseq/views/14_metal_fill/ and reads each one back once with the tool that an
 integrator reads it with. A read-back fails on any error or warning, with
 two exceptions. The reset ports have no input delay and are bounded by
 set_max_delay, so STA lists the registers that they reach directly as

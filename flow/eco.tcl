@@ -73,39 +73,3 @@ global_connect
 check_placement -verbose
 
 write_db $build_dir/13_eco.odb
-write_def $build_dir/final.def
-
-drt::check_drc -output_file $reports/final_drc.rpt
-check_antennas -report_file $reports/final_antennas.txt
-
-# routed timing
-read_routed_parasitics final
-read_sdc constraints/func.sdc
-report_worst_slack -max -digits 3 > $reports/final_summary.txt
-report_tns -max -digits 3 >> $reports/final_summary.txt
-report_worst_slack -min -digits 3 >> $reports/final_summary.txt
-report_tns -min -digits 3 >> $reports/final_summary.txt
-foreach corner {slow fast} {
-    report_checks -path_delay min_max -corner $corner -format slack_only -digits 3 >> $reports/final_summary.txt
-    report_checks -path_delay max -corner $corner -group_path_count $report_paths -sort_by_slack \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/final_setup_$corner.txt
-    report_checks -path_delay min -corner $corner -group_path_count $report_paths -sort_by_slack \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/final_hold_$corner.txt
-}
-
-# SRAM pins
-set sram_inputs [get_pins -filter "direction == input" *u_macro/A_*]
-set sram_outputs [get_pins -filter "direction == output" *u_macro/A_*]
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -to $sram_inputs -group_path_count 4 \
-        -format full_clock_expanded -digits 3 > $reports/final_sram_setup_$corner.txt
-    report_checks -path_delay min -corner $corner -to $sram_inputs -group_path_count 4 \
-        -format full_clock_expanded -digits 3 > $reports/final_sram_hold_$corner.txt
-    report_checks -path_delay min_max -corner $corner -from $sram_outputs -group_path_count 4 \
-        -format full_clock_expanded -digits 3 > $reports/final_sram_read_$corner.txt
-}
-report_design_area >> $reports/final_summary.txt
-report_wire_length -summary -detailed_route >> $reports/final_summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-report_clock_skew -digits 3 > $reports/final_clock_skew.txt
-report_clock_latency -digits 3 >> $reports/final_clock_skew.txt

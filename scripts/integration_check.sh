@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 export BUILD_DIR=${BUILD_DIR:-build/dseq}
 export THREADS=${THREADS:-2}
 work=$BUILD_DIR/checks/integration
-views=$BUILD_DIR/views/13_eco
+views=$BUILD_DIR/views/14_metal_fill
 def=$BUILD_DIR/final.def
 spef=$BUILD_DIR/final_CORNER.spef
 clock=mean

@@ -12,15 +12,15 @@ gds = "build/dseq/final.gds"
 # release views, made by make views and copied by make views-commit
 [[rebuilt]]
 committed = "views/dseq.lef"
-built = "build/dseq/views/13_eco/dseq.lef"
+built = "build/dseq/views/14_metal_fill/dseq.lef"
 
 [[rebuilt]]
 committed = "views/dseq_slow.lib"
-built = "build/dseq/views/13_eco/dseq_slow.lib"
+built = "build/dseq/views/14_metal_fill/dseq_slow.lib"
 
 [[rebuilt]]
 committed = "views/dseq_fast.lib"
-built = "build/dseq/views/13_eco/dseq_fast.lib"
+built = "build/dseq/views/14_metal_fill/dseq_fast.lib"
 
 [[mode]]
 name = "func"
