@@ -23,6 +23,14 @@ top = layout.cell(top_name)
 if top is None:
     sys.exit(f"gds: no cell {top_name} in {def_file}")
 
+# the DEF reader puts the metal fill into a cell of its own, and sign-off takes fill only in the top cell
+fill_cell = layout.cell(f"{top_name}_DEF_FILL")
+if fill_cell is not None:
+    for inst in list(top.each_inst()):
+        if inst.cell_index == fill_cell.cell_index():
+            inst.flatten()
+    fill_cell.delete()
+
 # cell and SRAM layouts
 # each library cell of the same name is merged into its placeholder
 for gds in gds_files:
