@@ -68,3 +68,4 @@ reason = "registers are 32-bit and word aligned, so address bits 1:0 are ignored
 # the kit's extra rules run on one core and take over an hour at this size; a release leaves them out too
 [decks]
 extra_rules = false
+density = true
