@@ -109,9 +109,63 @@ check only requires them on every pin whose net reaches a cell.
 Fill
 ----
 
-The rows are filled with filler cells, and the block carries no metal or
-active fill. Sign-off did not check density, so the density rules are left
-to the chip's fill step, run on the merged layout.
+The block is delivered filled. The rows are closed with the kit's filler
+cells, which carry Activ and GatPoly, and the metal fill stage after the ECO
+adds fill shapes on Metal1 to TopMetal1. The fill is held in the database and
+written to the DEF, so the flow's parasitics and the hand-off timing models
+include it, and the GDS carries it in the top cell on the kit's fill datatype
+(22). TopMetal2 carries no fill and is the chip's to fill. The chip's fill
+step must add nothing inside the block's outline, because the block meets the
+density rules on its own and fill added later would change parasitics that
+the block was timed with.
+
+The flow's extraction takes each fill shape as grounded metal. With the fill
+it reads the worst setup slack at the slow corner as +0.051 ns, against
++0.049 ns without it (run 12). Sign-off's extraction does not see the fill,
+so the sign-off slack figures are those of the layout without it.
+
+The fill shapes follow the kit's layout rules (SG13G2 Layout Rules, sections
+5.18 Metal(n=1-5):filler and 5.23 TopMetal1:filler), which allow 1 to 5 um
+wide shapes spaced 0.42 um from fill and from metal on Metal1 to Metal5, and
+5 to 10 um wide shapes spaced 3 um on TopMetal1. The project keeps wider
+spaces where the density allows:
+
+==============  ====================  =============  ==================
+layer           shapes (um)           space to fill  space to other metal
+==============  ====================  =============  ==================
+Metal1          5 x 5 down to 1 x 1   0.45           0.8
+Metal2, Metal3  5 x 5 down to 1 x 1   0.42           0.42
+Metal4          5 x 5 down to 1 x 1   0.45           0.8
+Metal5          5 x 5 down to 1 x 1   0.45           0.45
+TopMetal1       10 x 10 and 5 x 5     3.0            3.0
+==============  ====================  =============  ==================
+
+The spacing keeps the fill off the wires, the supply straps and the SRAM
+obstructions, so no fill lies on Metal1 to Metal4 over an SRAM. Fill also
+stays 2 um inside the die edge and 5 um from every signal pin, so the chip's
+wires reach the pins as before. Beside the nets of the paths that had less
+than 0.25 ns of setup slack before the fill, no fill lies within 1.5 um on the
+net's layer or on the layers next to it.
+
+The densities below were measured with KLayout on the GDS of run 12
+(runs/04-metal-fill.rst) over the whole die (4.55 mm2), and over 800 x 800 um
+windows at 400 um steps. The limits are the kit's global ones and those for
+any 800 x 800 um window (same document, sections 5.6, 5.9, 5.16, 5.17, 5.18
+and 5.22).
+
+==========  =========  ========  ==========  ============  ============  =============
+layer       drawn (%)  fill (%)  total (%)   global limit  windows (%)   window limit
+==========  =========  ========  ==========  ============  ============  =============
+Activ       36.1       0         36.1        35 to 55      34.4 to 38.7  25 to 65
+GatPoly     20.8       0         20.8        15 or more    18.9 to 22.1
+Metal1      30.3       8.6       38.9        35 to 60      36.9 to 40.2  25 to 75
+Metal2      13.0       22.6      35.5        35 to 60      28.9 to 40.1  25 to 75
+Metal3      15.5       20.6      36.1        35 to 60      28.9 to 39.9  25 to 75
+Metal4      15.7       20.4      36.1        35 to 60      28.3 to 40.0  25 to 75
+Metal5      13.5       33.3      46.8        35 to 60      29.0 to 55.3  25 to 75
+TopMetal1   15.5       37.1      52.7        25 to 70      50.9 to 54.2
+TopMetal2   0          0         0           the chip's
+==========  =========  ========  ==========  ============  ============  =============
 
 Views
 -----
