@@ -89,3 +89,23 @@ did not reach the stage that gives the figure.
      - 0
      - 2,975,080 (with SRAMs)
      - `First whole sign-off <03-first-signoff.rst>`_
+   * - 11
+     - 398c0c3
+     - run 10's layout with metal fill; sign-off of drc, lvs, routing, antenna and slack
+     - +0.141 (sign-off), +0.050 (flow, filled)
+     - 0
+     - +0.168 (sign-off)
+     - 0
+     - 0
+     - 2,975,080 (with SRAMs)
+     - `Metal fill <04-metal-fill.rst>`_
+   * - 12
+     - 6829c09
+     - run 11 with Metal5 fill 0.45 um from other metal
+     - +0.051 (flow, filled)
+     - 0
+     - +0.169 (flow, filled)
+     - 0
+     - 0
+     - 2,975,080 (with SRAMs)
+     - `Metal fill <04-metal-fill.rst>`_
