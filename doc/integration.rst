@@ -114,10 +114,12 @@ cells, which carry Activ and GatPoly, and the metal fill stage after the ECO
 adds fill shapes on Metal1 to TopMetal1. The fill is held in the database and
 written to the DEF, so the flow's parasitics and the hand-off timing models
 include it, and the GDS carries it in the top cell on the kit's fill datatype
-(22). TopMetal2 carries no fill and is the chip's to fill. The chip's fill
-step must add nothing inside the block's outline, because the block meets the
-density rules on its own and fill added later would change parasitics that
-the block was timed with.
+(22). TopMetal2 carries no fill and is the chip's to route and fill over the
+block. The chip's fill step must add nothing inside the block's outline on
+Metal1 to TopMetal1, because the block meets the density rules of those
+layers on its own and fill added later would change parasitics that the
+block was timed with. The global TopMetal2 density (at least 25%) can only be
+met by the chip.
 
 The flow's extraction takes each fill shape as grounded metal. With the fill
 it reads the worst setup slack at the slow corner as +0.051 ns, against
@@ -149,7 +151,8 @@ net's layer or on the layers next to it.
 
 The densities below were measured with KLayout on the GDS of run 12
 (runs/04-metal-fill.rst) over the whole die (4.55 mm2), and over 800 x 800 um
-windows at 400 um steps. The limits are the kit's global ones and those for
+windows at 400 um steps. On run 11, whose Metal5 fill was sparser, the same
+measurement agreed with sign-off's density deck to two decimals. The limits are the kit's global ones and those for
 any 800 x 800 um window (same document, sections 5.6, 5.9, 5.16, 5.17, 5.18
 and 5.22).
 

@@ -106,21 +106,35 @@ the extra rules left out:
     PASS  lvs          10 of 10 items passed, 2305 s
     PASS  routing      6 of 6 items passed, 3030 s
 
-The routing check traces fill for shorts, and found none. In the drc check
-the kit's main deck, which holds the filler rules of sections 5.6, 5.9,
-5.18 and 5.23, left no marker in its front-end, back-end and well parts (front.lyrdb,
-back.lyrdb and wells.lyrdb, 0 items each, 46 minutes). The density deck runs
-on one thread, and had not ended when this record was written.
+The routing check traces fill for shorts, and found none. The drc check
+failed on density alone:
 
-The same command on run 12's DEF and GDS (build/signoff/fill-decks, three
-threads beside run 11's density deck) had not ended either.
+::
+
+    FAIL  drc          3 of 5 items passed, 4718 s
+          fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio
+          for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 800.00) in dseq
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+          at (1259.04, 903.42) in dseq
+
+The kit's main deck, which holds the filler rules of sections 5.6, 5.9, 5.18
+and 5.23, left no marker in its front-end, back-end and well parts. The
+density deck gave the same global figures as the KLayout measurement, to two
+decimals, and marked the Metal5 window from (800, 400) to (1600, 1200) um at
+23.324%, the window that run 12 lifts to 29.0%. TM2.c fails on 0% of
+TopMetal2, which the requirements give to the chip, so the block can't meet
+it. It is listed in signoff/pending as a rule that the command judges on the
+block although the chip owns the layer.
+
+The same command on run 12's DEF and GDS (build/signoff/fill-decks, at three
+threads) had passed antenna and was still running when this record was
+written.
 
 Not checked
 -----------
 
-* The density deck's own verdict on either run (above). The window figures
-  come from the KLayout measurement, at 400 um steps, which the deck's windows
-  do not follow exactly.
+* Sign-off's verdict on run 12 (above). Its window figures come from the
+  KLayout measurement, whose windows matched the deck's on run 11.
 * The views, equivalence, flow check, insertion delay and scan shift were not
   run on 14_metal_fill.odb. Its netlist is that of 13_eco.odb, since the fill
   adds no instance.

@@ -91,7 +91,7 @@ did not reach the stage that gives the figure.
      - `First whole sign-off <03-first-signoff.rst>`_
    * - 11
      - 398c0c3
-     - run 10's layout with metal fill; sign-off of drc, lvs, routing, antenna and slack
+     - run 10's layout with metal fill; sign-off of drc, lvs, routing, antenna and slack, drc fails M5Fil.h and TM2.c
      - +0.141 (sign-off), +0.050 (flow, filled)
      - 0
      - +0.168 (sign-off)
