@@ -127,15 +127,20 @@ it. It is listed in signoff/pending as a rule that the command judges on the
 block although the chip owns the layer.
 
 The same command on run 12's DEF and GDS (build/signoff/fill-decks, at three
-threads) had passed antenna and was still running when this record was
-written.
+threads) passed antenna, parasitics and slack (39 of 39), with the same
+timing reports as the unfilled run, and its lvs, routing and drc checks were
+still running when this record was written.
+
+On run 12's database the flow check passed (worst setup +0.051 ns, hold
++0.169 ns, no router DRC marker), and the insertion delay check passed with
+clk at most 2.249 ns at the slow corner and the mean of clk and axi_clk
+within 0.034 ns of each other.
 
 Not checked
 -----------
 
 * Sign-off's verdict on run 12 (above). Its window figures come from the
   KLayout measurement, whose windows matched the deck's on run 11.
-* The views, equivalence, flow check, insertion delay and scan shift were not
-  run on 14_metal_fill.odb. Its netlist is that of 13_eco.odb, since the fill
-  adds no instance.
+* The views, equivalence and scan shift were not run on 14_metal_fill.odb.
+  Its netlist is that of 13_eco.odb, since the fill adds no instance.
 * The picture in the README is still run 9's.
