@@ -134,13 +134,14 @@ still running when this record was written.
 On run 12's database the flow check passed (worst setup +0.051 ns, hold
 +0.169 ns, no router DRC marker), and the insertion delay check passed with
 clk at most 2.249 ns at the slow corner and the mean of clk and axi_clk
-within 0.034 ns of each other.
+within 0.034 ns of each other. The scan shift simulation passed on every
+chain, the netlist written from 14_metal_fill.odb equals that of 13_eco.odb
+and was proved equal to the synthesized netlist, and ``make views`` wrote the
+hand-off views from the filled database.
 
 Not checked
 -----------
 
 * Sign-off's verdict on run 12 (above). Its window figures come from the
   KLayout measurement, whose windows matched the deck's on run 11.
-* The views, equivalence and scan shift were not run on 14_metal_fill.odb.
-  Its netlist is that of 13_eco.odb, since the fill adds no instance.
 * The picture in the README is still run 9's.
