@@ -178,7 +178,7 @@ foreach clock {clk axi_clk} {
 # propagated, because with ideal clocks the timer takes the model's clock tree path out of its arcs and
 # times the macro as if its registers sat at the pins. the divider adds no delay, and the top's wires are
 # ideal. each clock reaches the macro with the transition that the flat reading gives it at its port, since
-# the model's clock-to-output grows with it (0.1 ns from an ideal edge at smp_ready, slow corner).
+# the model's clock-to-output grows with it (by 0.034 ns at smp_ready, slow corner).
 create_clock -name clk -period 6.666 [get_ports clock]
 create_generated_clock -name axi_clk -source [get_ports clock] -divide_by 2 [get_pins axi_divider/Q]
 set_propagated_clock [all_clocks]
