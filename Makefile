@@ -180,8 +180,8 @@ views_written = $(addprefix $(views_dir)/,dseq.gds dseq.lef dseq.v dseq_physical
 	dseq_func.sdc dseq_shift.sdc dseq_slow.lib dseq_fast.lib)
 views: $(views_written) $(views_dir)/read_back.pass
 
-inputs_views_14_metal_fill = $(BUILD_DIR)/14_metal_fill.odb scripts/views.tcl scripts/pin_antenna.tcl flow/parasitics.tcl \
-	constraints/shift.sdc $(LAYOUT_COMMON)
+inputs_views_14_metal_fill = $(BUILD_DIR)/14_metal_fill.odb scripts/views.tcl scripts/pin_antenna.tcl \
+	flow/parasitics.tcl constraints/shift.sdc $(LAYOUT_COMMON)
 $(views_dir)/dseq.lef: $(BUILD_DIR)/stamps/views_14_metal_fill.sha256
 	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_14_metal_fill)
 
@@ -190,12 +190,15 @@ $(addprefix $(views_dir)/,dseq.v dseq_physical.v dseq_slow.spef dseq_fast.spef d
 	@test -f $@
 
 # one session a corner
-inputs_views_14_metal_fill_slow = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_slow.spef scripts/views_corner.tcl $(LAYOUT_COMMON)
-inputs_views_14_metal_fill_fast = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_fast.spef scripts/views_corner.tcl $(LAYOUT_COMMON)
+inputs_views_14_metal_fill_slow = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_slow.spef scripts/views_corner.tcl \
+	$(LAYOUT_COMMON)
+inputs_views_14_metal_fill_fast = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_fast.spef scripts/views_corner.tcl \
+	$(LAYOUT_COMMON)
 $(views_dir)/dseq_%.lib: $(BUILD_DIR)/stamps/views_14_metal_fill_%.sha256
 	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_14_metal_fill_$*)
 
 $(views_dir)/dseq.gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 # each view read once by the tool that an integrator reads it with
@@ -300,13 +303,15 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off from a clean build
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 signoff: all views equiv
-	signoff run signoff/dseq.toml -j $(THREADS) --out build/signoff/dseq
+	signoff run signoff/dseq.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq
 	$(MAKE) own-checks
 
 # the release bars: the same checks, with nothing left open
 release: all views equiv
-	signoff run signoff/dseq.toml --release -j $(THREADS) --out build/signoff/dseq.release
+	signoff run signoff/dseq.toml --release $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq.release
 	$(MAKE) own-checks
 
 clean:
