@@ -203,9 +203,37 @@ clock_tree_synthesis -clk_nets $branch_nets -sink_clustering_size $clock_fanout 
 clock_tree_synthesis -clk_nets axi_clk -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
     -no_tree_balance
 
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# branch balance
+# a branch whose registers are reached earlier than the latest branch gets buffers ahead of its driver,
+# as many as the gap holds, until all branches agree within half a buffer
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set means {}
+    dict for {zone registers} $zone_registers {
+        dict set means $zone [mean_arrival $registers]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set padded 0
+    dict for {zone mean} $means {
+        puts [format "clock tree: round %d %s mean arrival %.3f ns" $round $zone $mean]
+        set count [expr {int(($latest - $mean) / $balance_step + 0.25)}]
+        if {$count > 0} {
+            pad_ahead clock_${zone}_pad_$round [$block findInst clock_$zone] $count
+            incr padded
+        }
+    }
+    if {!$padded} {
+        break
+    }
+    estimate_parasitics -placement
+}
 # drivers over the fanout limit
 # the tree builder can hang more than clock_fanout subtrees on a branch driver. such a driver gets a twin
-# on the same input that takes the half of its loads on its far side.
+# on the same input that takes the half of its loads on its far side. this comes after the branch balance,
+# so that the twin also sits behind the buffers that delay its branch.
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -257,32 +285,7 @@ foreach net [$block getNets] {
     puts "clock tree: [[$driver getInst] getName] drove [llength $loads] loads, its twin takes [llength $far]"
 }
 detailed_placement
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# branch balance
-# a branch whose registers are reached earlier than the latest branch gets buffers ahead of its driver,
-# as many as the gap holds, until all branches agree within half a buffer
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-    set means {}
-    dict for {zone registers} $zone_registers {
-        dict set means $zone [mean_arrival $registers]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set padded 0
-    dict for {zone mean} $means {
-        puts [format "clock tree: round %d %s mean arrival %.3f ns" $round $zone $mean]
-        set count [expr {int(($latest - $mean) / $balance_step + 0.25)}]
-        if {$count > 0} {
-            pad_ahead clock_${zone}_pad_$round [$block findInst clock_$zone] $count
-            incr padded
-        }
-    }
-    if {!$padded} {
-        break
-    }
-    estimate_parasitics -placement
-}
 set clk_mean [mean_arrival [concat {*}[dict values $zone_registers]]]
 puts [format "clock tree: clk registers mean arrival %.3f ns" $clk_mean]
 
