@@ -6,8 +6,9 @@ fill stage (flow/metal_fill.tcl) reads the ECO database, fills Metal1 to
 TopMetal1 by the project's rules (flow/fill_rules.json) and writes
 14_metal_fill.odb and final.def. The ECO stage ran again at four threads,
 because it no longer writes the DEF, and gave a 13_eco.odb equal byte for
-byte to run 10's. Nothing before the ECO was rebuilt. Run 11 (398c0c3) kept
-Metal5 fill 1.0 um from other metal, and run 12 (6829c09) 0.45 um.
+byte to run 10's. Nothing before the ECO was rebuilt. Both runs were made on a working branch
+of e89d021, whose fill stage and Metal5 rule landed as e55dc88 and 978b7e2.
+Run 11 kept Metal5 fill 1.0 um from other metal, and run 12 0.45 um.
 
 Density
 -------
@@ -128,8 +129,9 @@ block although the chip owns the layer.
 
 The same command on run 12's DEF and GDS (build/signoff/fill-decks, at three
 threads) passed antenna, parasitics and slack (39 of 39), with the same
-timing reports as the unfilled run, and its lvs, routing and drc checks were
-still running when this record was written.
+timing reports as the unfilled run. Its lvs, routing and drc checks were
+stopped unfinished, since run 13 (Closure at the cause) judged the fill of
+the new layout in full.
 
 On run 12's database the flow check passed (worst setup +0.051 ns, hold
 +0.169 ns, no router DRC marker), and the insertion delay check passed with
@@ -142,6 +144,6 @@ hand-off views from the filled database.
 Not checked
 -----------
 
-* Sign-off's verdict on run 12 (above). Its window figures come from the
-  KLayout measurement, whose windows matched the deck's on run 11.
-* The picture in the README is still run 9's.
+* Sign-off's drc, lvs and routing verdict on run 12 (above). Its window
+  figures come from the KLayout measurement, whose windows matched the deck's
+  on run 11.

@@ -90,7 +90,7 @@ did not reach the stage that gives the figure.
      - 2,975,080 (with SRAMs)
      - `First whole sign-off <03-first-signoff.rst>`_
    * - 11
-     - 398c0c3
+     - e89d021 with the fill stage, landed as e55dc88
      - run 10's layout with metal fill; sign-off of drc, lvs, routing, antenna and slack, drc fails M5Fil.h and TM2.c
      - +0.141 (sign-off), +0.050 (flow, filled)
      - 0
@@ -100,7 +100,7 @@ did not reach the stage that gives the figure.
      - 2,975,080 (with SRAMs)
      - `Metal fill <04-metal-fill.rst>`_
    * - 12
-     - 6829c09
+     - e89d021 with the fill stage and Metal5 rule, landed as 978b7e2
      - run 11 with Metal5 fill 0.45 um from other metal
      - +0.051 (flow, filled)
      - 0
@@ -109,3 +109,27 @@ did not reach the stage that gives the figure.
      - 0
      - 2,975,080 (with SRAMs)
      - `Metal fill <04-metal-fill.rst>`_
+   * - 13
+     - 4d0062c
+     - make signoff from a clean checkout, banded reset tree, ECO hold margin,
+       metal fill; stopped after clocks (port skew) and parasitics (one net)
+       failed, 24 checks passed
+     - slack 39 of 39 items passed (sign-off)
+     - 0
+     - slack 39 of 39 items passed (sign-off)
+     - 0
+     - 0
+     - 2,964,760 (with SRAMs)
+     - `Closure at the cause <05-closure.rst>`_
+   * - 14
+     - 6d10e53, views 9b4464f
+     - make signoff from a clean checkout with the twin after the branch
+       balance; SIGNOFF OPEN, 28 passed, open drc (TM2.c, 'tool:' row), own
+       checks pass
+     - +0.139 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0
+     - 2,965,802 (with SRAMs)
+     - `Closure at the cause <05-closure.rst>`_
