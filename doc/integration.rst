@@ -47,11 +47,46 @@ Clocks
 
 clk (150 MHz) and axi_clk (75 MHz) must come from one source, axi_clk divided
 by two, with rising edges aligned at the pins. The block balances the two
-trees inside, so the chip needs to deliver them aligned at the pins, not at
-the registers. Insertion delay inside the block is held to at most 3.0 ns on
-every sink at every corner, the FEC's budget for it. Paths between the two
-clocks are timed as synchronous paths inside the block, and no path leaves
-the block between them.
+trees against each other inside, and paths between the two clocks are timed
+as synchronous paths inside the block. No path leaves the block between
+them.
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip's tree must clock the neighbours' registers at that mean
+arrival, within the chip's own skew: the channelizer's and the FEC's at
+clk's mean, the AXI master's at axi_clk's mean. Clocked at the pins instead,
+they would see the edge about 2.08 ns earlier at the slow corner than the
+budgets assume. Insertion
+delay inside the block is held to at most 3.0 ns on every sink at every
+corner, the FEC's budget for it.
+
+The figures below are the arrival of the rising edge after the source edge,
+with sg13g2_buf_4 driving each clock pin, on the routed and filled layout of
+run 14 (``make insertion-delay``). The port registers of a group are those
+that its inputs reach and those that reach its outputs.
+
+========  ========  ==========  ==========  =========  ==========
+corner    clock     registers   least (ns)  mean (ns)  most (ns)
+========  ========  ==========  ==========  =========  ==========
+slow      clk       all         0.920       2.080      2.258
+slow      axi_clk   all         2.073       2.081      2.086
+slow      clk       smp ports   2.055       2.219      2.256
+slow      clk       fec ports   2.060       2.068      2.076
+slow      axi_clk   s_axi       2.073       2.081      2.086
+typical   clk       all         0.604       1.348      1.446
+typical   axi_clk   all         1.318       1.329      1.337
+typical   clk       smp ports   1.294       1.416      1.445
+typical   clk       fec ports   1.333       1.336      1.339
+typical   axi_clk   s_axi       1.324       1.329      1.337
+fast      clk       all         0.424       0.934      1.025
+fast      axi_clk   all         0.906       0.920      0.931
+fast      clk       smp ports   0.881       0.968      0.991
+fast      clk       fec ports   0.925       0.930      0.932
+fast      axi_clk   s_axi       0.915       0.920      0.931
+========  ========  ==========  ==========  =========  ==========
+
+The least arrival over all registers counts the clock gates' own clock pins
+among the sinks.
 
 Resets
 ------
@@ -69,8 +104,8 @@ the whole core. The chip's TopMetal2 grid lands on them. The static IR drop
 limit of 3% per rail is the block's share. Sign-off computes it with the
 supplies fed where an east-west TopMetal2 grid with a strap of each rail
 every 200 um crosses the TopMetal1 straps of that rail (297 points a rail),
-and gives 0.088% on VDD and 0.062% on VSS with the workload's power of
-215 mW. Most of the drop lies in the grid below TopMetal1, so a sparser chip
+and gives 0.074% on VDD and 0.074% on VSS with the workload's power of
+215.2 mW at the typical corner (run 14). Most of the drop lies in the grid below TopMetal1, so a sparser chip
 grid changes it little, but the chip's own drop adds to it.
 
 Antennas
@@ -122,9 +157,10 @@ block was timed with. The global TopMetal2 density (at least 25%) can only be
 met by the chip.
 
 The flow's extraction takes each fill shape as grounded metal. With the fill
-it reads the worst setup slack at the slow corner as +0.051 ns, against
-+0.049 ns without it (run 12). Sign-off's extraction does not see the fill,
-so the sign-off slack figures are those of the layout without it.
+it reads the worst setup slack at the slow corner as +0.118 ns, against
++0.115 ns without it, and the worst hold at the fast corner as +0.096 ns,
+against +0.076 ns (run 14). Sign-off's extraction does not see the fill, so the
+sign-off slack figures are those of the layout without it.
 
 The fill shapes follow the kit's layout rules (SG13G2 Layout Rules, sections
 5.18 Metal(n=1-5):filler and 5.23 TopMetal1:filler), which allow 1 to 5 um
@@ -149,26 +185,27 @@ wires reach the pins as before. Beside the nets of the paths that had less
 than 0.25 ns of setup slack before the fill, no fill lies within 1.5 um on the
 net's layer or on the layers next to it.
 
-The densities below were measured with KLayout on the GDS of run 12
-(runs/04-metal-fill.rst) over the whole die (4.55 mm2), and over 800 x 800 um
-windows at 400 um steps. On run 11, whose Metal5 fill was sparser, the same
-measurement agreed with sign-off's density deck to two decimals. The limits are the kit's global ones and those for
-any 800 x 800 um window (same document, sections 5.6, 5.9, 5.16, 5.17, 5.18
-and 5.22).
+The densities below were measured with KLayout on the GDS of run 14 over the
+whole die (4.55 mm2) and over 800 x 800 um windows at 400 um steps. On run
+11 the same measurement agreed with sign-off's density deck to two decimals.
+The limits are the kit's global ones and those for any 800 x 800 um window
+(same document, sections 5.6, 5.9, 5.16, 5.17, 5.18 and 5.22). Activ and
+GatPoly come from the filler cells alone. Metal2 stands 0.9 points above its
+global minimum.
 
-==========  =========  ========  ==========  ============  ============  =============
-layer       drawn (%)  fill (%)  total (%)   global limit  windows (%)   window limit
-==========  =========  ========  ==========  ============  ============  =============
-Activ       36.1       0         36.1        35 to 55      34.4 to 38.7  25 to 65
-GatPoly     20.8       0         20.8        15 or more    18.9 to 22.1
-Metal1      30.3       8.6       38.9        35 to 60      36.9 to 40.2  25 to 75
-Metal2      13.0       22.6      35.5        35 to 60      28.9 to 40.1  25 to 75
-Metal3      15.5       20.6      36.1        35 to 60      28.9 to 39.9  25 to 75
-Metal4      15.7       20.4      36.1        35 to 60      28.3 to 40.0  25 to 75
-Metal5      13.5       33.3      46.8        35 to 60      29.0 to 55.3  25 to 75
-TopMetal1   15.5       37.1      52.7        25 to 70      50.9 to 54.2
-TopMetal2   0          0         0           the chip's
-==========  =========  ========  ==========  ============  ============  =============
+==========  ==========  ============  ============  =============
+layer       die (%)     global limit  windows (%)   window limit
+==========  ==========  ============  ============  =============
+Activ       36.1        35 to 55      34.4 to 38.7  25 to 65
+GatPoly     20.9        15 or more    18.9 to 22.1
+Metal1      38.9        35 to 60      36.9 to 40.3  25 to 75
+Metal2      35.9        35 to 60      29.1 to 40.4  25 to 75
+Metal3      36.6        35 to 60      29.4 to 40.5  25 to 75
+Metal4      36.7        35 to 60      28.8 to 41.1  25 to 75
+Metal5      47.7        35 to 60      30.4 to 55.7  25 to 75
+TopMetal1   54.1        25 to 70      50.9 to 55.7
+TopMetal2   0           the chip's
+==========  ==========  ============  ============  =============
 
 Views
 -----
@@ -274,80 +311,57 @@ slack below 0 at the slow corner, and on hold slack below 0 at the fast
 corner. The reset and test ports are not timed, and the fourteen unread AXI
 inputs have no path on either side.
 
-The neighbours' registers can be clocked in two ways (``INTEGRATION_CLOCK``).
-At the pins, they see the edge that reaches the macro's clock pins, which is
-the default. Balanced, they see it as late as the macro's registers do, by the
-latest clock tree path of the model (clk 2.093 ns slow and 0.974 ns fast,
-against a register mean of 2.032 ns and 0.916 ns in the flat reading).
+The neighbours' registers are clocked at the mean arrival of the macro's
+registers, as the chip must clock them (section Clocks). The check takes
+that arrival for each clock and corner from the insertion delay check of the
+same layout, and gives the macro's clock pins the transition that the flat
+reading has at its clock ports, since the model's clock-to-output grows with
+it. ``INTEGRATION_CLOCK=pins`` clocks the neighbours at the macro's pins
+instead, a reading under which the budgets can't hold.
 
-The figures below come from the views and routed layout of run 10. Slack is
-the worst of the group in ns, setup at the slow corner and hold at the fast
-corner.
+The figures below come from the views and the routed and filled layout of
+run 14. Slack is the worst of the group in ns, setup at the slow corner and
+hold at the fast corner, and the difference is the largest by which the
+model is more optimistic than the flat reading, over setup and hold at
+either corner.
 
-.. list-table::
-   :header-rows: 1
+==========================================================  ========  ========  ==========
+ports                                                       setup     hold      difference
+==========================================================  ========  ========  ==========
+smp_valid, smp_chan, smp_data                               +0.263    +0.335    0.075
+smp_ready                                                   +0.996    +0.547    0.082
+fec_ready                                                   +0.114    +0.323    0.020
+fec_valid, fec_soft_i, fec_soft_q, fec_decision, fec_chan   +0.956    +0.154    0.052
+s_axi inputs                                                +3.798    +0.289    0.051
+s_axi outputs                                               +4.574    +0.102    0.077
+==========================================================  ========  ========  ==========
 
-   * - ports
-     - setup, at the pins
-     - hold, at the pins
-     - setup, balanced
-     - hold, balanced
-   * - smp_valid, smp_chan, smp_data
-     - +2.685
-     - -0.664
-     - +0.592
-     - +0.310
-   * - smp_ready
-     - -0.712
-     - +1.392
-     - +1.381
-     - +0.418
-   * - fec_ready
-     - +2.343
-     - -0.683
-     - +0.250
-     - +0.291
-   * - fec_valid, fec_soft_i, fec_soft_q, fec_decision, fec_chan
-     - -1.371
-     - +1.221
-     - +0.723
-     - +0.247
-   * - s_axi inputs
-     - +5.839
-     - -0.632
-     - +3.745
-     - +0.276
-   * - s_axi outputs
-     - +2.462
-     - +1.041
-     - +4.555
-     - +0.133
+Every group passes. The model is more optimistic than the flat reading by at
+most 0.082 ns at the slow corner (smp_ready setup) and 0.026 ns at the fast
+corner, against the check's bound of 0.1 ns.
 
-With the neighbours clocked at the pins the check fails. The symbol outputs
-miss the FEC's 4.33 ns by 1.371 ns, smp_ready misses the channelizer's 3.0 ns
-by 0.712 ns, and every input misses hold by 0.63 to 0.68 ns at the fast
-corner. The port budgets count from the mean clock arrival at the macro's
-registers, so they hold only where the neighbours' registers are clocked
-about as late as the macro's. Balanced, every group passes, with slack close
-to the flat reading's own.
-
-The model differs most from the flat reading at the outputs, where its
-clock-to-output at the slow corner is up to 0.091 ns shorter (smp_ready, and
-0.088 ns at s_axi_rvalid). This is optimistic for setup and pessimistic for
-hold. At the inputs the difference stays within 0.045 ns, and at the fast
-corner within 0.027 ns. The views are written from their own extraction,
-which takes a lower via resistance than the flow's reading of the routed
-parasitics. A separate flat reading with the views' SPEF put 0.033 ns of the
-0.071 ns at fec_valid down to that.
-
-``make faults`` runs the check balanced on views whose fec_ready setup arc is
-0.5 ns longer in both models. It fails with -0.250 ns of setup slack at the
-slow corner and a difference of 0.511 ns (slow) and 0.501 ns (fast) to the
-flat reading.
+``make faults`` runs the check on views whose fec_ready setup arc is 0.5 ns
+longer in both models. The check fails on it at fec_ready, with -0.397 ns of
+setup slack at the slow corner and a difference from the flat reading of
+0.478 ns (slow) and 0.491 ns (fast), in a faults run on run 13's layout.
 
 The check does not model the chip's clock tree, so the skew between a
 neighbour and the macro is exactly the chosen reading, and it does not time
 the chip's wires, the reset and test ports, or the shift mode.
+
+Not signed off
+--------------
+
+* TopMetal2's global density (at least 25%) is the chip's to meet. Sign-off
+  judges it on the block and fails it, and it stands in the pending list
+  with a reason that starts with 'tool:' (section Fill).
+* Sign-off's extraction does not see the metal fill, so its slack figures
+  describe the layout without fill. The flow's extraction counts the fill,
+  and the hand-off timing models and SPEF include it.
+* The kit's extra DRC rules were not run on this layout. They passed on run
+  10's GDS, before the fill.
+* The static drop rests on the assumed chip grid of section Power.
+* LVS takes the SRAMs as black boxes, compared at their pins.
 
 Test
 ----
