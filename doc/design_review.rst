@@ -3,7 +3,8 @@ dseq design review
 
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked step by step. A second reading of
-the plan added two cases (S1 and S2). Each row gives the failing case, its
+the plan added two cases (S1 and S2), and the sign-off runs of the layout
+added three (L1 to L3). Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=NAME``). Where the covering
 test is not yet run or not yet passing, the status column says so, and
@@ -124,11 +125,11 @@ signoff/pending lists it.
      - minor
      - Read data goes straight into flops. The SRAM clock lead is scripted in
        the clock-tree stage, and hold is repaired at the slow corner.
-     - setup and hold reports to the SRAM pins of the routed layout (ECO
-       stage), and sign-off slack
-     - passes: run 9, routed parasitics. SRAM inputs +3.739 ns setup (slow)
-       and +0.199 ns hold (fast), read data +0.863 ns setup (slow) and
-       +1.531 ns hold (fast)
+     - setup and hold reports to the SRAM pins of the routed and filled
+       layout (metal fill stage), and sign-off slack
+     - passes: run 14, routed parasitics with fill. SRAM inputs +3.318 ns
+       setup (slow) and +0.096 ns hold (fast), read data +0.884 ns setup
+       (slow) and +1.549 ns hold (fast)
    * - R13
      - LANES = 6 is refused although the requirements accept 4 to 8.
      - minor
@@ -162,3 +163,36 @@ signoff/pending lists it.
        pulse is at least 4 axi_clk cycles.
      - ``test=core_reset``, ``test=axi_reset``
      - passes
+   * - L1
+     - The core reset reaches tile 2 through a chain of about 40 buffers that
+       turns back on itself, and misses recovery by 0.121 ns at sign-off
+       (run 8) and by 0.253 ns on routed parasitics before the ECO (run 9).
+     - serious
+     - The placement stage builds the reset tree from the loads' places, by
+       the bands between SRAM rows and a trunk in the spine, with repeaters
+       every 250 um, double spacing and no later repair.
+     - recovery at the slow corner after the clock tree and before the ECO
+       (stage reports), and sign-off slack, run 14
+     - passes: recovery +3.984 ns after the clock tree, +4.012 ns before the
+       ECO, +4.016 ns at sign-off
+   * - L2
+     - The ECO adds 1,375 hold buffers and routes 3,779 nets again, padding
+       1,898 ends that met hold by 0.094 ns or more to the global route
+       stage's 0.2 ns margin (run 9).
+     - minor
+     - The ECO first repairs hold at its own margin of 0.05 ns, which the
+       hold pass behind its setup repair then takes.
+     - hold buffers of each stage and sign-off hold, run 14
+     - passes: 4 hold buffers and 107 nets in the ECO, sign-off hold +0.073 ns
+   * - L3
+     - The block carries no metal fill, so a chip fill step after sign-off
+       changes its parasitics, and a fill that respects the LEF's
+       obstructions leaves the die empty against the density rules.
+     - serious
+     - A fill stage after the ECO fills Metal1 to TopMetal1 in the database,
+       away from pins and critical nets, and sign-off runs the kit's density
+       rules.
+     - sign-off drc with density, and the flow's slack before and after the
+       fill, run 14
+     - open: every density rule passes but TopMetal2's global one (TM2.c),
+       the chip's layer, listed with a 'tool:' reason
