@@ -341,9 +341,9 @@ most 0.082 ns at the slow corner (smp_ready setup) and 0.026 ns at the fast
 corner, against the check's bound of 0.1 ns.
 
 ``make faults`` runs the check on views whose fec_ready setup arc is 0.5 ns
-longer in both models. The check fails on it at fec_ready, with -0.397 ns of
+longer in both models. The check fails on it at fec_ready, with -0.386 ns of
 setup slack at the slow corner and a difference from the flat reading of
-0.478 ns (slow) and 0.491 ns (fast), in a faults run on run 13's layout.
+0.480 ns (slow) and 0.492 ns (fast), in the faults run on run 14's layout.
 
 The check does not model the chip's clock tree, so the skew between a
 neighbour and the macro is exactly the chosen reading, and it does not time

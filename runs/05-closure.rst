@@ -286,7 +286,8 @@ on run 14's build: four-state reset, insertion delay (clk at most 2.258 ns at
 the slow corner, clk and axi_clk means 0.001, 0.019 and 0.014 ns apart), scan
 shift through all 8 chains, integration timing, LANES = 4, sum wrap, LANES
 refusal, the floorplan check and the LEF antenna check. ``make faults`` ran
-on run 13's layout, and every check failed on its fault input as it should.
+afterwards on run 14's build, and every check failed on its fault input as it
+should (the integration check with -0.386 ns at fec_ready).
 
 Not run or not met
 ------------------
@@ -302,6 +303,5 @@ Not run or not met
   checkout on the same limits file.
 * The kit's extra DRC rules were not run on this layout.
 * The cause of the net that run 13's extraction split was not found.
-* ``make faults`` was not run on run 14's layout.
 * Run 15, the release run (``signoff run --release`` on run 14's build), had
   not ended when this record was written.
