@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
 .PHONY: all synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
-	early check flow-check equiv equiv-place views views-commit antenna-check model-test bench sim-lanes4 sum-wrap \
+	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
 	lanes-refused reset-x insertion-delay scan-shift integration-check own-checks faults ci signoff release clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
@@ -212,6 +212,11 @@ $(views_dir)/read_back.pass: $(BUILD_DIR)/stamps/views_read_back.sha256
 # the release's LEF and Liberty models, committed in views/
 views-commit: $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib read_back.pass)
 	cp $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) views/
+
+# density of the final GDS over the die and over 800 um windows, a report beside sign-off's density rules
+PYTHON_EXE ?= python3
+density-report: $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) scripts/density_report.py $(BUILD_DIR)/final.gds
 
 # antenna data of the LEF pins against the layout and the kit's cell LEF
 antenna-check: $(views_dir)/dseq.lef $(BUILD_DIR)/final.def

@@ -185,9 +185,11 @@ wires reach the pins as before. Beside the nets of the paths that had less
 than 0.25 ns of setup slack before the fill, no fill lies within 1.5 um on the
 net's layer or on the layers next to it.
 
-The densities below were measured with KLayout on the GDS of run 14 over the
-whole die (4.55 mm2) and over 800 x 800 um windows at 400 um steps. On run
-11 the same measurement agreed with sign-off's density deck to two decimals.
+The densities below were measured by ``make density-report`` (KLayout) on
+the GDS of run 14 over the whole die (4.55 mm2) and over 800 x 800 um windows
+at 400 um steps. On run 11 the same measurement agreed with sign-off's
+density deck to two decimals, and in run 14 the deck passed every density
+rule but TopMetal2's global one.
 The limits are the kit's global ones and those for any 800 x 800 um window
 (same document, sections 5.6, 5.9, 5.16, 5.17, 5.18 and 5.22). Activ and
 GatPoly come from the filler cells alone. Metal2 stands 0.9 points above its

@@ -198,8 +198,9 @@ hold, fast        +0.076    +0.096
 ================  ========  ======
 
 Sign-off's extraction does not see the fill (Metal fill), so its figures
-describe the layout without it. Densities of the GDS, measured with KLayout
-over the die and over 800 um windows at 400 um steps:
+describe the layout without it. Densities of the GDS, measured by ``make
+density-report`` (KLayout) over the die and over 800 um windows at 400 um
+steps:
 
 =========  ==========  ============
 layer      die (%)     windows (%)
