@@ -304,5 +304,8 @@ Not run or not met
   checkout on the same limits file.
 * The kit's extra DRC rules were not run on this layout.
 * The cause of the net that run 13's extraction split was not found.
-* Run 15, the release run (``signoff run --release`` on run 14's build), had
-  not ended when this record was written.
+* Run 15, ``signoff run --release`` on run 14's build at eight jobs (56
+  minutes), gave SIGNOFF FAIL: 29 checks passed, the record among them (16 of
+  16 figures within 2% of runs/signoff.csv), and drc failed on TM2.c alone,
+  since a release leaves nothing open. The own checks of ``make release``
+  were not run again; they passed on the same build in run 14.

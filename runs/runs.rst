@@ -133,3 +133,14 @@ did not reach the stage that gives the figure.
      - 0
      - 2,965,802 (with SRAMs)
      - `Closure at the cause <05-closure.rst>`_
+   * - 15
+     - 9b4464f
+     - signoff run --release on run 14's build; SIGNOFF FAIL, 29 passed,
+       drc fails TM2.c, which a release may not leave open
+     - +0.139 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0
+     - 2,965,802 (with SRAMs)
+     - `Closure at the cause <05-closure.rst>`_
