@@ -49,9 +49,13 @@ set reports $build_dir/reports
 global_route -congestion_report_file $reports/congestion.rpt
 
 # repair on routed wire estimates
-# hold gets route_hold_margin, since sign-off's fast corner with its least wire capacitance read scan links
-# between branches up to 0.16 ns worse than these estimates. only the nets that the repair touches are
-# routed again, because a second full route took over ten minutes and led long nets round the spine.
+# hold gets route_hold_margin over the clock tree stage's margin, because the routed reading at the fast
+# corner, with its least wire capacitance, is lower than these estimates. on run 14's layout, of the
+# ends that sign-off read under 0.2 ns, 95% stood at most 0.06 ns below the estimate here. a margin of
+# 0.2 ns padded 9,846 ends with 7,916 buffers, and the routed design then missed setup by 0.11 ns before
+# the ECO. 0.15 ns padded 2,757 ends with 2,383 buffers and left setup met before the ECO.
+# only the nets that the repair touches are routed again, because a second full route took over ten
+# minutes and led long nets round the spine.
 estimate_parasitics -global_routing
 # port budgets follow the clock arrivals on the routed estimates
 read_sdc constraints/func.sdc

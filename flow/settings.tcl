@@ -111,7 +111,7 @@ set hold_uncertainty 0.05
 
 # routing
 set design_margin 10
-set route_hold_margin 0.2
+set route_hold_margin 0.15
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
