@@ -10,7 +10,7 @@ LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS
 
 .PHONY: all synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
-	lanes-refused reset-x insertion-delay scan-shift integration-check own-checks faults ci signoff release clean FORCE
+	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
@@ -230,6 +230,10 @@ early: $(BUILD_DIR)/place.def
 check: $(BUILD_DIR)/place.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) flow/settings.tcl
 
+# the reset tree's double spacing, kept by the router
+ndr-spacing: $(BUILD_DIR)/final.def
+	python3 scripts/ndr_spacing.py $(BUILD_DIR)/final.def reset_tree --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
 flow-check: $(BUILD_DIR)/14_metal_fill.odb
 	scripts/flow_check.sh $(BUILD_DIR)/14_metal_fill.odb
 
@@ -272,7 +276,8 @@ integration-check: $(integration_inputs) insertion-delay
 	scripts/integration_check.sh --work $(CHECKS_DIR)/integration --views $(views_dir) --clock $(INTEGRATION_CLOCK) \
 		--latency $(CHECKS_DIR)/insertion_delay
 
-own-checks: reset-x insertion-delay scan-shift integration-check sim-lanes4 sum-wrap lanes-refused check antenna-check
+own-checks: reset-x insertion-delay scan-shift integration-check sim-lanes4 sum-wrap lanes-refused check antenna-check \
+	ndr-spacing
 
 # each own check fails on its deliberate bad input
 faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(BUILD_DIR)/final.def $(integration_inputs) \
@@ -302,6 +307,9 @@ faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(B
 		openroad -no_init -no_splash -exit scripts/read_back_lef.tcl; test $$? -eq 1
 	scripts/integration_check.sh --work $(CHECKS_DIR)/integration_fault --views $(views_dir) --clock mean \
 		--latency $(CHECKS_DIR)/insertion_delay --edit tests/faults/integration_setup_longer.py; test $$? -eq 1
+	python3 scripts/ndr_spacing.py $(BUILD_DIR)/final.def reset_tree \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		--also 'u_core.u_tile\[3\].u_lane_1.u_term._0355_'; test $$? -eq 1
 
 # continuous integration: functional checks, the flow through detailed routing, and the checks on its result
 ci:

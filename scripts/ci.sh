@@ -37,6 +37,7 @@ step flow make route THREADS=$threads
 step early make early THREADS=$threads
 step floorplan make check
 step routed make flow-check
+step reset-spacing make ndr-spacing
 step equivalence make equiv THREADS=$threads
 
 [ -n "$failures" ] && echo "failed steps:$failures"
