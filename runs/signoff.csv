@@ -1,15 +1,15 @@
 name,figure,value
 dseq,bench_cycles_per_symbol,3
-dseq,cell_area_um2,2.35993e+06
+dseq,cell_area_um2,2.29925e+06
 dseq,core_area_um2,4.45669e+06
 dseq,die_area_um2,4.54977e+06
 dseq,excepted_endpoints,1217
 dseq,exceptions,8
-dseq,hold_slack_ns,0.072974
+dseq,hold_slack_ns,0.110191
 dseq,max_delays_ns,46.666
 dseq,period_ns,6.666
-dseq,power_mw,215.249
-dseq,setup_slack_ns,0.1392
+dseq,power_mw,213.895
+dseq,setup_slack_ns,0.234099
 dseq,synth_cells,125887
 dseq,timed_endpoints,81766
-dseq,wire_length_um,7.44349e+06
+dseq,wire_length_um,7.37186e+06
