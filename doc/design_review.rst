@@ -127,9 +127,9 @@ signoff/pending lists it.
        the clock-tree stage, and hold is repaired at the slow corner.
      - setup and hold reports to the SRAM pins of the routed and filled
        layout (metal fill stage), and sign-off slack
-     - passes: run 14, routed parasitics with fill. SRAM inputs +3.318 ns
-       setup (slow) and +0.096 ns hold (fast), read data +0.884 ns setup
-       (slow) and +1.549 ns hold (fast)
+     - passes: run 19, routed parasitics with fill. SRAM inputs +3.389 ns
+       setup (slow) and +0.152 ns hold (fast), read data +0.884 ns setup
+       (slow) and +1.542 ns hold (fast)
    * - R13
      - LANES = 6 is refused although the requirements accept 4 to 8.
      - minor
@@ -172,9 +172,9 @@ signoff/pending lists it.
        the bands between SRAM rows and a trunk in the spine, with repeaters
        every 250 um, double spacing and no later repair.
      - recovery at the slow corner after the clock tree and before the ECO
-       (stage reports), and sign-off slack, run 14
-     - passes: recovery +3.984 ns after the clock tree, +4.012 ns before the
-       ECO, +4.016 ns at sign-off
+       (stage reports), sign-off slack and make ndr-spacing, run 19
+     - passes: recovery +3.984 ns after the clock tree, +4.021 ns before the
+       ECO, +4.023 ns at sign-off; no other wire within 0.42 um of the tree
    * - L2
      - The ECO adds 1,375 hold buffers and routes 3,779 nets again, padding
        1,898 ends that met hold by 0.094 ns or more to the global route
@@ -182,8 +182,9 @@ signoff/pending lists it.
      - minor
      - The ECO first repairs hold at its own margin of 0.05 ns, which the
        hold pass behind its setup repair then takes.
-     - hold buffers of each stage and sign-off hold, run 14
-     - passes: 4 hold buffers and 107 nets in the ECO, sign-off hold +0.073 ns
+     - hold buffers of each stage and sign-off hold, run 19
+     - passes: 125 hold buffers and 342 nets in the ECO (run 14: 4 and 107,
+       see L4), sign-off hold +0.110 ns
    * - L3
      - The block carries no metal fill, so a chip fill step after sign-off
        changes its parasitics, and a fill that respects the LEF's
@@ -193,6 +194,18 @@ signoff/pending lists it.
        away from pins and critical nets, and sign-off runs the kit's density
        rules.
      - sign-off drc with density, and the flow's slack before and after the
-       fill, run 14
+       fill, runs 14 and 19
      - open: every density rule passes but TopMetal2's global one (TM2.c),
        the chip's layer, listed with a 'tool:' reason
+   * - L4
+     - The global route stage pads 9,846 ends to its 0.2 ns hold margin with
+       7,916 buffers, most of which met hold by 0.1 ns, and the routed design
+       then misses setup by 0.110 ns before the ECO (run 14).
+     - minor
+     - The margin is 0.15 ns, from sign-off's hold slack of run 14's ends
+       against the global route estimates (96% of the ends under 0.2 ns at
+       sign-off stood within 0.06 ns of the estimate).
+     - hold buffers of each stage, setup before the ECO and sign-off slack,
+       run 19
+     - passes: 2,383 buffers for 2,757 ends at global route, setup +0.068 ns
+       before the ECO, sign-off setup +0.234 ns and hold +0.110 ns
