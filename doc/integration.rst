@@ -55,34 +55,34 @@ The port budgets count from the mean clock arrival at the block's registers,
 so the chip's tree must clock the neighbours' registers at that mean
 arrival, within the chip's own skew: the channelizer's and the FEC's at
 clk's mean, the AXI master's at axi_clk's mean. Clocked at the pins instead,
-they would see the edge about 2.08 ns earlier at the slow corner than the
+they would see the edge about 2.09 ns earlier at the slow corner than the
 budgets assume. Insertion
 delay inside the block is held to at most 3.0 ns on every sink at every
 corner, the FEC's budget for it.
 
 The figures below are the arrival of the rising edge after the source edge,
 with sg13g2_buf_4 driving each clock pin, on the routed and filled layout of
-run 14 (``make insertion-delay``). The port registers of a group are those
+run 19 (``make insertion-delay``). The port registers of a group are those
 that its inputs reach and those that reach its outputs.
 
 ========  ========  ==========  ==========  =========  ==========
 corner    clock     registers   least (ns)  mean (ns)  most (ns)
 ========  ========  ==========  ==========  =========  ==========
-slow      clk       all         0.920       2.080      2.258
-slow      axi_clk   all         2.073       2.081      2.086
-slow      clk       smp ports   2.055       2.219      2.256
-slow      clk       fec ports   2.060       2.068      2.076
-slow      axi_clk   s_axi       2.073       2.081      2.086
-typical   clk       all         0.604       1.348      1.446
-typical   axi_clk   all         1.318       1.329      1.337
-typical   clk       smp ports   1.294       1.416      1.445
-typical   clk       fec ports   1.333       1.336      1.339
-typical   axi_clk   s_axi       1.324       1.329      1.337
-fast      clk       all         0.424       0.934      1.025
-fast      axi_clk   all         0.906       0.920      0.931
-fast      clk       smp ports   0.881       0.968      0.991
-fast      clk       fec ports   0.925       0.930      0.932
-fast      axi_clk   s_axi       0.915       0.920      0.931
+slow      clk       all         0.922       2.088      2.270
+slow      axi_clk   all         2.075       2.082      2.087
+slow      clk       smp ports   2.068       2.230      2.267
+slow      clk       fec ports   2.086       2.094      2.101
+slow      axi_clk   s_axi       2.075       2.082      2.087
+typical   clk       all         0.606       1.355      1.455
+typical   axi_clk   all         1.321       1.330      1.336
+typical   clk       smp ports   1.306       1.424      1.454
+typical   clk       fec ports   1.355       1.358      1.361
+typical   axi_clk   s_axi       1.324       1.330      1.336
+fast      clk       all         0.425       0.940      1.029
+fast      axi_clk   all         0.909       0.920      0.929
+fast      clk       smp ports   0.891       0.974      0.997
+fast      clk       fec ports   0.942       0.947      0.949
+fast      axi_clk   s_axi       0.916       0.921      0.929
 ========  ========  ==========  ==========  =========  ==========
 
 The least arrival over all registers counts the clock gates' own clock pins
@@ -104,8 +104,8 @@ the whole core. The chip's TopMetal2 grid lands on them. The static IR drop
 limit of 3% per rail is the block's share. Sign-off computes it with the
 supplies fed where an east-west TopMetal2 grid with a strap of each rail
 every 200 um crosses the TopMetal1 straps of that rail (297 points a rail),
-and gives 0.074% on VDD and 0.074% on VSS with the workload's power of
-215.2 mW at the typical corner (run 14). Most of the drop lies in the grid below TopMetal1, so a sparser chip
+and gives 0.074% on VDD and 0.076% on VSS with the workload's power of
+213.9 mW at the typical corner (run 19). Most of the drop lies in the grid below TopMetal1, so a sparser chip
 grid changes it little, but the chip's own drop adds to it.
 
 Antennas
@@ -157,9 +157,9 @@ block was timed with. The global TopMetal2 density (at least 25%) can only be
 met by the chip.
 
 The flow's extraction takes each fill shape as grounded metal. With the fill
-it reads the worst setup slack at the slow corner as +0.118 ns, against
-+0.115 ns without it, and the worst hold at the fast corner as +0.096 ns,
-against +0.076 ns (run 14). Sign-off's extraction does not see the fill, so the
+it reads the worst setup slack at the slow corner as +0.157 ns, against
++0.154 ns without it, and the worst hold at the fast corner as +0.111 ns, the
+same as without it (run 19). Sign-off's extraction does not see the fill, so the
 sign-off slack figures are those of the layout without it.
 
 The fill shapes follow the kit's layout rules (SG13G2 Layout Rules, sections
@@ -186,26 +186,26 @@ than 0.25 ns of setup slack before the fill, no fill lies within 1.5 um on the
 net's layer or on the layers next to it.
 
 The densities below were measured by ``make density-report`` (KLayout) on
-the GDS of run 14 over the whole die (4.55 mm2) and over 800 x 800 um windows
+the GDS of run 19 over the whole die (4.55 mm2) and over 800 x 800 um windows
 at 400 um steps. On run 11 the same measurement agreed with sign-off's
-density deck to two decimals, and in run 14 the deck passed every density
-rule but TopMetal2's global one.
+density deck to two decimals, and in runs 14 and 19 the deck passed every
+density rule but TopMetal2's global one.
 The limits are the kit's global ones and those for any 800 x 800 um window
 (same document, sections 5.6, 5.9, 5.16, 5.17, 5.18 and 5.22). Activ and
-GatPoly come from the filler cells alone. Metal2 stands 0.9 points above its
+GatPoly come from the filler cells alone. Metal2 stands 1.5 points above its
 global minimum.
 
 ==========  ==========  ============  ============  =============
 layer       die (%)     global limit  windows (%)   window limit
 ==========  ==========  ============  ============  =============
-Activ       36.1        35 to 55      34.4 to 38.7  25 to 65
-GatPoly     20.9        15 or more    18.9 to 22.1
+Activ       36.0        35 to 55      34.3 to 38.4  25 to 65
+GatPoly     21.2        15 or more    19.1 to 22.3
 Metal1      38.9        35 to 60      36.9 to 40.3  25 to 75
-Metal2      35.9        35 to 60      29.1 to 40.4  25 to 75
-Metal3      36.6        35 to 60      29.4 to 40.5  25 to 75
-Metal4      36.7        35 to 60      28.8 to 41.1  25 to 75
-Metal5      47.7        35 to 60      30.4 to 55.7  25 to 75
-TopMetal1   54.1        25 to 70      50.9 to 55.7
+Metal2      36.5        35 to 60      29.7 to 41.2  25 to 75
+Metal3      37.4        35 to 60      29.9 to 41.4  25 to 75
+Metal4      37.3        35 to 60      28.9 to 42.4  25 to 75
+Metal5      48.3        35 to 60      30.3 to 57.2  25 to 75
+TopMetal1   54.8        25 to 70      52.5 to 55.8
 TopMetal2   0           the chip's
 ==========  ==========  ============  ============  =============
 
@@ -322,7 +322,7 @@ it. ``INTEGRATION_CLOCK=pins`` clocks the neighbours at the macro's pins
 instead, a reading under which the budgets can't hold.
 
 The figures below come from the views and the routed and filled layout of
-run 14. Slack is the worst of the group in ns, setup at the slow corner and
+run 19. Slack is the worst of the group in ns, setup at the slow corner and
 hold at the fast corner, and the difference is the largest by which the
 model is more optimistic than the flat reading, over setup and hold at
 either corner.
@@ -330,22 +330,22 @@ either corner.
 ==========================================================  ========  ========  ==========
 ports                                                       setup     hold      difference
 ==========================================================  ========  ========  ==========
-smp_valid, smp_chan, smp_data                               +0.263    +0.335    0.075
-smp_ready                                                   +0.996    +0.547    0.082
-fec_ready                                                   +0.114    +0.323    0.020
-fec_valid, fec_soft_i, fec_soft_q, fec_decision, fec_chan   +0.956    +0.154    0.052
-s_axi inputs                                                +3.798    +0.289    0.051
-s_axi outputs                                               +4.574    +0.102    0.077
+smp_valid, smp_chan, smp_data                               +0.287    +0.272    0.085
+smp_ready                                                   +0.961    +0.558    0.086
+fec_ready                                                   +0.233    +0.272    0.022
+fec_valid, fec_soft_i, fec_soft_q, fec_decision, fec_chan   +1.253    +0.128    0.056
+s_axi inputs                                                +4.407    +0.232    0.046
+s_axi outputs                                               +4.547    +0.063    0.077
 ==========================================================  ========  ========  ==========
 
 Every group passes. The model is more optimistic than the flat reading by at
-most 0.082 ns at the slow corner (smp_ready setup) and 0.026 ns at the fast
-corner, against the check's bound of 0.1 ns.
+most 0.086 ns at the slow corner (smp_ready setup) and 0.029 ns at the fast
+corner (smp inputs setup), against the check's bound of 0.1 ns.
 
 ``make faults`` runs the check on views whose fec_ready setup arc is 0.5 ns
-longer in both models. The check fails on it at fec_ready, with -0.386 ns of
+longer in both models. The check fails on it at fec_ready, with -0.267 ns of
 setup slack at the slow corner and a difference from the flat reading of
-0.480 ns (slow) and 0.492 ns (fast), in the faults run on run 14's layout.
+0.478 ns (slow) and 0.492 ns (fast), in the faults run on run 19's layout.
 
 The check does not model the chip's clock tree, so the skew between a
 neighbour and the macro is exactly the chosen reading, and it does not time
