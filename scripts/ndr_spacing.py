@@ -5,8 +5,9 @@
 
 Every wire piece of a net with the rule is held to the rule's spacing on its layer against the wire
 pieces of every net without it, edge to edge along x or y. Via pads, patches and corner-to-corner
-distances are not judged. Wire widths come from the rule for its nets and from the technology LEF for
-the others. --also judges NET as if it carried the rule (a fault input). Exit 0 when all keep the
+distances are not judged, nor are the pieces that the router writes as TAPER, which keep the default
+rule by definition (counted and printed). Wire widths come from the rule for its nets and from the
+technology LEF for the others. --also judges NET as if it carried the rule (a fault input). Exit 0 when all keep the
 spacing, 1 when any doesn't, 2 when the check can't run.
 """
 import argparse
@@ -47,14 +48,15 @@ def statements(path, section):
                     current = []
 
 
-PATH = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)")
+PATH = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(TAPER\s+)?((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)")
 POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
 
 
-def pieces(text, half):
-    """Rectangles (layer, x0, y0, x1, y1) of a net's wire segments, in DEF units."""
+def pieces(text, half, tapers=None):
+    """Rectangles (layer, x0, y0, x1, y1) of a net's wire segments, in DEF units. Segments written as
+    TAPER are left out when tapers is a list, and their rectangles go there instead."""
     out = []
-    for layer, points in PATH.findall(text):
+    for layer, taper, points in PATH.findall(text):
         if layer not in half:
             continue
         pts, px, py = [], None, None
@@ -64,8 +66,9 @@ def pieces(text, half):
             pts.append((x, y))
             px, py = x, y
         h = half[layer]
+        target = tapers if (taper and tapers is not None) else out
         for (x1, y1), (x2, y2) in zip(pts, pts[1:]):
-            out.append((layer, min(x1, x2) - h, min(y1, y2) - h, max(x1, x2) + h, max(y1, y2) + h))
+            target.append((layer, min(x1, x2) - h, min(y1, y2) - h, max(x1, x2) + h, max(y1, y2) + h))
     return out
 
 
@@ -106,12 +109,15 @@ def main():
     grid = 5 * units
     buckets = collections.defaultdict(list)
     ruled = {}
+    tapers = []
+    judged_um = 0.0
     for text in statements(args.layout, "NETS"):
         name = text.split()[1]
         if f"NONDEFAULTRULE {args.rule}" not in text and name != args.also:
             continue
-        found = pieces(text, rule_half)
+        found = pieces(text, rule_half, tapers)
         ruled[name] = len(found)
+        judged_um += sum(max(p[3] - p[1], p[4] - p[2]) for p in found) / units
         for piece in found:
             for gx in range(piece[1] // grid, piece[3] // grid + 1):
                 for gy in range(piece[2] // grid, piece[4] // grid + 1):
@@ -140,8 +146,12 @@ def main():
 
     short = {owner: v for owner, v in nearest.items() if v[0] < need[v[1]]}
     closest = min((v[0] for v in nearest.values()), default=None)
-    print(f"ndr_spacing: {len(ruled)} nets with {args.rule}, {sum(ruled.values())} wire pieces; "
+    taper_um = sum(max(t[3] - t[1], t[4] - t[2]) for t in tapers) / units
+    print(f"ndr_spacing: {len(ruled)} nets with {args.rule}, {sum(ruled.values())} wire pieces "
+          f"({judged_um:.1f} um); "
           f"nearest other wire {closest / units if closest is not None else 'none'} um")
+    print(f"ndr_spacing: {len(tapers)} pieces ({taper_um:.1f} um) written as TAPER keep the default rule and "
+          f"are not judged")
     for owner, (gap, layer, other, piece) in sorted(short.items(), key=lambda kv: kv[1][0]):
         print(f"  {owner}: {gap / units:.3f} um on {layer} (rule {need[layer] / units:.3f}) to {other} "
               f"at ({piece[1] / units:.2f}, {piece[2] / units:.2f})")
