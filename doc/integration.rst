@@ -360,8 +360,10 @@ Not signed off
 * Sign-off's extraction does not see the metal fill, so its slack figures
   describe the layout without fill. The flow's extraction counts the fill,
   and the hand-off timing models and SPEF include it.
-* The kit's extra DRC rules were not run on this layout. They passed on run
-  10's GDS, before the fill.
+* The kit's extra DRC rules were not run to the end on this layout: a run
+  beside run 19's sign-off ended the main, density and well rules without a
+  marker but TM2.c and was stopped after 2 hours 18 minutes inside the extra
+  rules. They passed on run 10's GDS, before the fill.
 * The static drop rests on the assumed chip grid of section Power.
 * LVS takes the SRAMs as black boxes, compared at their pins.
 

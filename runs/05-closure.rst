@@ -178,8 +178,10 @@ the driver's pin with its via, and the other four pins. Routed once more on
 its own, the net took another shape and gave the same two pieces, so no
 rerouting step was kept. The layout of run 14, whose ECO made other changes,
 has no such net: the same extraction outside sign-off leaves every net in
-one piece. The cause was not found, and the extraction could split a net
-again on a later layout.
+one piece. The cause was not found here; it was found after run 14: the
+extraction depends on the order of the net's wiring paths in the DEF (Hold
+margin at global route, and the tool row tried again, section The net that
+run 13 failed on).
 
 Metal fill on this layout
 -------------------------
@@ -303,7 +305,8 @@ Not run or not met
   the workspace that holds the lock. signoff lock passed in the working
   checkout on the same limits file.
 * The kit's extra DRC rules were not run on this layout.
-* The cause of the net that run 13's extraction split was not found.
+* The cause of the net that run 13's extraction split was not found in
+  this record; a later record gives it.
 * Run 15, ``signoff run --release`` on run 14's build at eight jobs (56
   minutes), gave SIGNOFF FAIL: 29 checks passed, the record among them (16 of
   16 figures within 2% of runs/signoff.csv), and drc failed on TM2.c alone,

@@ -144,3 +144,59 @@ did not reach the stage that gives the figure.
      - 0
      - 2,965,802 (with SRAMs)
      - `Closure at the cause <05-closure.rst>`_
+   * - 16
+     - 4cb057d
+     - signoff run --only drc on run 14's build, the TopMetal2 row tried
+       again; drc OPEN on TM2.c alone, as in run 14
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 2,965,802 (with SRAMs)
+     - `Hold margin at global route <06-hold-margin.rst>`_
+   * - 17
+     - 4cb057d
+     - the drc check with the kit's extra rules on run 14's GDS; stopped
+       after an hour when run 19 replaced the layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,965,802 (with SRAMs)
+     - `Hold margin at global route <06-hold-margin.rst>`_
+   * - 18
+     - (scratch)
+     - working build with the global route hold margin at 0.15 ns;
+       signoff run --only slack,electrical,parasitics passes
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - -
+     - 2,905,121 (with SRAMs)
+     - `Hold margin at global route <06-hold-margin.rst>`_
+   * - 19
+     - 3b6a338, views 2c30c4a
+     - make signoff from a clean checkout with the 0.15 ns margin;
+       SIGNOFF OPEN, 29 passed, open drc (TM2.c, 'tool:' row), own checks
+       pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Hold margin at global route <06-hold-margin.rst>`_
+   * - 20
+     - 3919773
+     - make release on run 19's build, beside the extra rules; killed by the
+       memory limit after 37 minutes, 25 checks passed, no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,905,121 (with SRAMs)
+     - `Hold margin at global route <06-hold-margin.rst>`_
