@@ -22,7 +22,8 @@ runs 16 to 21:
 * run 20, ``make release`` on run 19's build, killed by the machine's
   memory limit after 37 minutes, while the extra rules ran beside it: 25
   checks had passed and none had failed, and it gave no verdict;
-* run 21, ``make release`` again on the same build, alone.
+* run 21, ``make release`` again on the same build, alone: SIGNOFF FAIL on
+  TM2.c alone.
 
 Hold margin at global route
 ---------------------------
@@ -328,6 +329,27 @@ memory limit after 37 minutes, while the extra rules ran beside it: 25
 checks had passed, none had failed, and the rtl check was the last to end.
 It gave no verdict, and its own checks did not run.
 
+Run 21 ran ``make release`` again on the same build, alone, from the clean
+checkout brought to 8733adf (records, documents and the spacing check's
+taper count after 2c30c4a; no layout input changed, and no stage ran again).
+It took 46 minutes and gave SIGNOFF FAIL, because a release leaves nothing
+open:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lvs          10 of 10 items passed, 2176 s
+    FAIL  drc          3 of 4 items passed, 2731 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+          at (1259.04, 903.42) in dseq [open: tool: ...]
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL dseq (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, faults
+
+make stopped at the sign-off's failure, so the own checks of ``make
+release`` did not run; they passed on the same build in run 19.
+
 Not run or not met
 ------------------
 
@@ -339,9 +361,10 @@ Not run or not met
   the fill, stands in for its effect.
 * The kit's extra DRC rules were not run to the end on a filled layout
   (runs 17 and 19, section Extra DRC rules).
-* Run 20 was killed by the memory limit and gave no verdict; two sign-off
-  runs of this size, or a sign-off beside the extra rules, do not fit in
-  the machine's 47 GB.
+* Run 20 was killed by the memory limit and gave no verdict; a sign-off of
+  this size beside the extra rules does not fit in the machine's 47 GB. Run
+  21 repeated it alone and failed on TM2.c alone, and its own checks did not
+  run after that failure.
 * OpenROAD's extraction can split a net by the order of its wiring paths
   (section The net that run 13 failed on); the flow does not prevent it.
 * The ECO adds 125 hold buffers, for ends that the layout tool pads although

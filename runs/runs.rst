@@ -200,3 +200,14 @@ did not reach the stage that gives the figure.
      - -
      - 2,905,121 (with SRAMs)
      - `Hold margin at global route <06-hold-margin.rst>`_
+   * - 21
+     - 8733adf
+     - make release on run 19's build, alone; SIGNOFF FAIL, 30 passed,
+       record 16 of 16, drc fails TM2.c, which a release may not leave open
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Hold margin at global route <06-hold-margin.rst>`_
