@@ -10,7 +10,7 @@ LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS
 
 .PHONY: all synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
-	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release clean FORCE
+	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
@@ -320,12 +320,19 @@ ci:
 SIGNOFF_FLAGS ?=
 signoff: all views equiv
 	signoff run signoff/dseq.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq
+	$(MAKE) density-signoff
 	$(MAKE) own-checks
 
 # the release bars: the same checks, with nothing left open
 release: all views equiv
 	signoff run signoff/dseq.toml --release $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq.release
+	$(MAKE) density-signoff
 	$(MAKE) own-checks
+
+# the kit's density deck on the final layout, run by sign-off with its own configuration: the
+# release configuration leaves the deck out, as it holds the chip's TopMetal2 rule (signoff/pending)
+density-signoff: $(BUILD_DIR)/final.gds
+	signoff run signoff/dseq_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_density
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff

@@ -66,6 +66,12 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "registers are 32-bit and word aligned, so address bits 1:0 are ignored, and no register field takes write data bits 12 to 15, 21 to 23 or 29 to 31 (dseq interface, section Registers)"
 
 # the kit's extra rules run on one core and take over an hour at this size; a release leaves them out too
+#
+# The kit's density deck is left out here. It holds the chip's rules: TM2.c asks for 25% TopMetal2
+# over the whole die, and TopMetal2 is the chip's (the block's supply pins are its TopMetal1 straps,
+# and the chip draws its grid and fill over the block on TopMetal2), so the deck cannot pass on the
+# block alone. In runs 16, 19 and 21 it found TM2.c and no other density marker. The deck still
+# judges the block's own layers on every final layout: signoff/dseq_density.toml adds it, and make
+# signoff and make release run it with --only drc.
 [decks]
 extra_rules = false
-density = true
