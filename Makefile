@@ -320,17 +320,16 @@ ci:
 SIGNOFF_FLAGS ?=
 signoff: all views equiv
 	signoff run signoff/dseq.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq
-	$(MAKE) density-signoff
-	$(MAKE) own-checks
+	$(MAKE) -j 2 density-signoff own-checks
 
 # the release bars: the same checks, with nothing left open
 release: all views equiv
 	signoff run signoff/dseq.toml --release $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq.release
-	$(MAKE) density-signoff
 	$(MAKE) own-checks
 
-# the kit's density deck on the final layout, run by sign-off with its own configuration: the
-# release configuration leaves the deck out, as it holds the chip's TopMetal2 rule (signoff/pending)
+# the kit's density deck on the final layout, run by sign-off with its own configuration, since the
+# release configuration leaves the deck out for the chip's TopMetal2 rule (signoff/pending). make
+# signoff runs it, and make release, on the same layout, does not run it again.
 density-signoff: $(BUILD_DIR)/final.gds
 	signoff run signoff/dseq_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_density
 
