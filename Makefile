@@ -10,7 +10,7 @@ LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS
 
 .PHONY: all synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
-	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff clean FORCE
+	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff extra-rules clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
@@ -332,6 +332,14 @@ release: all views equiv
 # signoff runs it, and make release, on the same layout, does not run it again.
 density-signoff: $(BUILD_DIR)/final.gds
 	signoff run signoff/dseq_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_density
+
+# the kit's extra DRC rules, which a release of this size leaves out. they run for hours on one core
+# and need the machine's memory to themselves.
+extra-rules: $(BUILD_DIR)/final.gds
+	@mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/dseq.toml > build/signoff/dseq_extra.toml
+	grep -q '^extra_rules = true$$' build/signoff/dseq_extra.toml
+	signoff run build/signoff/dseq_extra.toml --only drc -j $(THREADS) --out build/signoff/dseq_extra
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff
