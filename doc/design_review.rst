@@ -4,7 +4,7 @@ dseq design review
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked step by step. A second reading of
 the plan added two cases (S1 and S2), and the sign-off runs of the layout
-added three (L1 to L3). Each row gives the failing case, its
+added five (L1 to L5). Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=NAME``). Where the covering
 test is not yet run or not yet passing, the status column says so, and
@@ -193,10 +193,10 @@ signoff/pending lists it.
      - A fill stage after the ECO fills Metal1 to TopMetal1 in the database,
        away from pins and critical nets, and sign-off runs the kit's density
        rules.
-     - sign-off drc with density, and the flow's slack before and after the
-       fill, runs 14 and 19
-     - open: every density rule passes but TopMetal2's global one (TM2.c),
-       the chip's layer, listed with a 'tool:' reason
+     - the density run of make signoff, and the flow's slack before and
+       after the fill, runs 14, 19 and 22
+     - passes: every density rule of the block's layers passes; TopMetal2's
+       global rule is the chip's (L5)
    * - L4
      - The global route stage pads 9,846 ends to its 0.2 ns hold margin with
        7,916 buffers, most of which met hold by 0.1 ns, and the routed design
@@ -209,3 +209,18 @@ signoff/pending lists it.
        run 19
      - passes: 2,383 buffers for 2,757 ends at global route, setup +0.068 ns
        before the ECO, sign-off setup +0.234 ns and hold +0.110 ns
+   * - L5
+     - The release configuration asks sign-off for the kit's density deck,
+       whose global TopMetal2 rule (TM2.c, at least 25% over the die) is a
+       rule of the chip. The block draws nothing on TopMetal2, so drc fails
+       on TM2.c alone: SIGNOFF OPEN in run 19, and SIGNOFF FAIL at the
+       release bars in run 21.
+     - serious
+     - The release configuration leaves the density deck out. A second
+       configuration, dseq_density, includes it, adds the deck and is run
+       by make signoff with only the drc check, TM2.c listed in
+       signoff/pending as the chip's rule, so any other density marker
+       fails it.
+     - make signoff (run 22) and make release (run 23) from a clean
+       checkout of 3917f01
+     - passes: SIGNOFF PASS in both; the density run finds TM2.c alone

@@ -156,6 +156,15 @@ layers on its own and fill added later would change parasitics that the
 block was timed with. The global TopMetal2 density (at least 25%) can only be
 met by the chip.
 
+Sign-off judges the fill with the kit's density deck in a configuration of
+its own (dseq_density), which make signoff runs with only the drc check.
+The release configuration leaves the deck out, because the deck also holds
+the chip's global TopMetal2 rule (TM2.c), which the block cannot meet and
+which stands in signoff/pending under dseq_density as the chip's rule. Any
+other density marker fails that run. In runs 19 and 21 the release
+configuration still asked for the deck and failed on TM2.c alone (dseq
+design review, row L5). In run 22 the density run found TM2.c alone.
+
 The flow's extraction takes each fill shape as grounded metal. With the fill
 it reads the worst setup slack at the slow corner as +0.157 ns, against
 +0.154 ns without it, and the worst hold at the fast corner as +0.111 ns, the
@@ -188,8 +197,9 @@ net's layer or on the layers next to it.
 The densities below were measured by ``make density-report`` (KLayout) on
 the GDS of run 19 over the whole die (4.55 mm2) and over 800 x 800 um windows
 at 400 um steps. On run 11 the same measurement agreed with sign-off's
-density deck to two decimals, and in runs 14 and 19 the deck passed every
-density rule but TopMetal2's global one.
+density deck to two decimals, and in runs 14, 19 and 22 the deck passed
+every density rule but TopMetal2's global one. Run 22's layout is run 19's
+(the same final DEF).
 The limits are the kit's global ones and those for any 800 x 800 um window
 (same document, sections 5.6, 5.9, 5.16, 5.17, 5.18 and 5.22). Activ and
 GatPoly come from the filler cells alone. Metal2 stands 1.5 points above its

@@ -211,3 +211,37 @@ did not reach the stage that gives the figure.
      - 0
      - 2,905,121 (with SRAMs)
      - `Hold margin at global route <06-hold-margin.rst>`_
+   * - 22
+     - 3917f01
+     - make signoff from a clean checkout, beginning with an empty build;
+       final DEF equal to run 19's; SIGNOFF PASS, 31 passed; the density
+       run finds TM2.c alone (the chip's); own checks pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Release 1.0 <07-release-1.0.rst>`_
+   * - 23
+     - 3917f01
+     - make release on run 22's build; SIGNOFF PASS with the release bars,
+       31 passed, record 16 of 16; own checks pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Release 1.0 <07-release-1.0.rst>`_
+   * - 24
+     - 757353f
+     - make extra-rules on run 22's build, alone; stopped by the machine's
+       shutdown at most 29 minutes in, log lost; no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.0 <07-release-1.0.rst>`_
