@@ -96,16 +96,16 @@ Addresses are byte addresses of 32-bit registers. Bits not listed read as
 zero and ignore writes. Byte strobes apply to writable bits. An access to an
 address not in the table completes with OKAY, reads zero and writes nothing.
 
-=============  =======  ======  ======================================================
-address        name     access  fields
-=============  =======  ======  ======================================================
-0x000          ID       RO      32'h4453_4551
-0x004          PARAMS   RO      7:0 LANES, 15:8 number of window SRAMs (4), 23:16 number of tap SRAMs (8)
-0x008          ENABLE   RW      7:0 channel enable, one bit per channel; reset 0
-0x00C          STATUS   RO      7:0 FIFO of the channel not empty, 15:8 restart pending
-0x040 + 4c     CHAN_CFG RW      0 mode, 1 qam, 7:4 mu_ff, 11:8 mu_fb, 20:16 kp, 28:24 ki
-0x080 + 4c     DROPS    RO      15:0 pairs dropped with tag c, saturating at 65535
-=============  =======  ======  ======================================================
+=============  ========  ======  =============================================================================
+address        name      access  fields
+=============  ========  ======  =============================================================================
+0x000          ID        RO      32'h4453_4551
+0x004          PARAMS    RO      7:0 LANES, 15:8 number of window SRAMs (4), 23:16 number of tap SRAMs (8)
+0x008          ENABLE    RW      7:0 channel enable, one bit per channel; reset 0
+0x00C          STATUS    RO      7:0 FIFO of the channel not empty, 15:8 restart pending
+0x040 + 4c     CHAN_CFG  RW      0 mode, 1 qam, 7:4 mu_ff, 11:8 mu_fb, 20:16 kp, 28:24 ki; reset 32'h0C03_0760
+0x080 + 4c     DROPS     RO      15:0 pairs dropped with tag c, saturating at 65535
+=============  ========  ======  =============================================================================
 
 c runs from 0 to 7. Enable bits and CHAN_CFG of channels at or above LANES
 read as zero and ignore writes. DROPS exists for all eight tags, so at
@@ -113,16 +113,14 @@ LANES = 4 the pairs tagged 4 to 7, which are always dropped, are counted
 there. PARAMS[23:16] gives the number of tap SRAMs, which equals LANES.
 Address bits 1:0 are ignored.
 
-CHAN_CFG resets to mode CM, 64-QAM, mu_ff 10, mu_fb 12, kp 4, ki 12
-(32'h0C04_0CA0). A written step below 6 is stored as 6. Every register
-resets to its stated value on the core reset. The AXI reset alone changes no
-register.
-
-The reset values are not acquisition settings. The reference model's
-acquisition test, on a channel with multipath and a carrier frequency offset,
-runs constant-modulus mode with mu_ff 6, mu_fb 7, kp 3 and ki 12 for 1000
-symbols (64-QAM) or 2000 symbols (256-QAM), then decision-directed mode with
-mu_ff 7 and mu_fb 7, and acquires both.
+CHAN_CFG resets to mode CM, 64-QAM, mu_ff 6, mu_fb 7, kp 3, ki 12
+(32'h0C03_0760). This is the constant-modulus setting with which a 64-QAM
+channel starts to acquire, so a channel enabled after reset needs no
+CHAN_CFG write until its switch to decision-directed mode (dseq
+specification, section Acquisition). Release 1.0 reset CHAN_CFG to mu_ff 10,
+mu_fb 12 and kp 4 (32'h0C04_0CA0). A written step below 6 is stored as 6.
+Every register resets to its stated value on the core reset. The AXI reset
+alone changes no register.
 
 Enable and restart
 ~~~~~~~~~~~~~~~~~~
