@@ -179,13 +179,17 @@ task automatic fail(input string message);
 endtask
 
 // case file
-// Word 0 holds 'dseq' and LANES, word 1 the ENABLE value and words 2 to 9 the CHAN_CFG values. The items
-// of channel c start at HEADER + c * MAX_ITEMS, in the layout that tests/gen_cases.py gives.
+// Word 0 holds 'dseq' and LANES, word 1 the ENABLE value in bits 7:0 and the channels left at their CHAN_CFG
+// reset value in bits 15:8, words 2 to 9 the CHAN_CFG values, and word 10 the acquisition limits of error
+// power for 64-QAM in bits 15:0 and 256-QAM in bits 31:16. The items of channel c start at
+// HEADER + c * MAX_ITEMS, in the layout that tests/gen_cases.py gives.
 logic [127:0] case_memory [0:HEADER + 8 * MAX_ITEMS - 1];
 int pair_item [0:8 * MAX_ITEMS - 1];
 int longest_stream = 0;
 logic [7:0] case_enable = 8'd0;
+logic [7:0] case_at_reset = 8'd0;
 logic [31:0] case_config [8];
+int power_limit [2];
 
 function automatic logic [127:0] case_item(input int channel, input int index);
   return case_memory[HEADER + channel * MAX_ITEMS + index];
@@ -199,6 +203,9 @@ task automatic load_case();
   if (case_memory[0][127:96] !== 32'h6473_6571 || case_memory[0][95:88] !== 8'(LANES))
     fail($sformatf("%s is missing or was not generated for LANES = %0d", path, LANES));
   case_enable = case_memory[1][7:0];
+  case_at_reset = case_memory[1][15:8];
+  power_limit[0] = int'(case_memory[10][15:0]);
+  power_limit[1] = int'(case_memory[10][31:16]);
   for (int c = 0; c < 8; c++) begin
     int pairs = 0;
     int index = 0;
@@ -595,6 +602,10 @@ longint last_symbol_cycle [8];
 logic [127:0] command_queue [0:31];
 int command_head [8];
 int command_tail [8];
+longint power_total [8];
+int scored [8];
+bit scored_qam [8];
+int turn_errors [8][4];
 
 bit checking = 0;
 longint rate_start = 0;
@@ -625,6 +636,10 @@ task automatic bookkeeping_reset();
     last_symbol_cycle[c] = 0;
     command_head[c] = 0;
     command_tail[c] = 0;
+    power_total[c] = 0;
+    scored[c] = 0;
+    scored_qam[c] = 0;
+    for (int turn = 0; turn < 4; turn++) turn_errors[c][turn] = 0;
   end
 endtask
 
@@ -659,6 +674,60 @@ task automatic drain_all();
     if (!tolerant[c]) drain(c);
 endtask
 
+// acquisition
+// A scored pair carries the constellation in bit 56 and, in 55:48, the decision byte of the symbol sent
+// three symbols before it. The block's decisions must match it in one of the four quarter turns.
+function automatic longint axis_power(input logic [15:0] value, input logic [3:0] index, input bit qam);
+  int level;
+  int error;
+  level = qam ? 256 * (int'(index) - 8) + 128 : 512 * (int'(index) - 4) + 256;
+  error = level - int'($signed(value));
+  if (error > 32767) error = 32767;
+  if (error < -32768) error = -32768;
+  return longint'(error) * longint'(error);
+endfunction
+
+function automatic logic [7:0] quarter_turn(input logic [7:0] decision, input bit qam);
+  logic [3:0] top;
+  top = qam ? 4'd15 : 4'd7;
+  return {top - decision[3:0], decision[7:4]};
+endfunction
+
+task automatic score_symbol(input int channel, input logic [127:0] entry);
+  logic [7:0] sent;
+  bit qam;
+  qam = entry[56];
+  sent = entry[55:48];
+  power_total[channel] += axis_power(fec_soft_i, fec_decision[7:4], qam) + axis_power(fec_soft_q, fec_decision[3:0], qam);
+  for (int turn = 0; turn < 4; turn++) begin
+    if (fec_decision !== sent) turn_errors[channel][turn]++;
+    sent = quarter_turn(sent, qam);
+  end
+  scored_qam[channel] = qam;
+  scored[channel]++;
+endtask
+
+task automatic check_acquisition();
+  int fewest;
+  int turns;
+  for (int c = 0; c < LANES; c++) begin
+    if (scored[c] > 0) begin
+      fewest = turn_errors[c][0];
+      turns = 0;
+      for (int turn = 1; turn < 4; turn++)
+        if (turn_errors[c][turn] < fewest) begin
+          fewest = turn_errors[c][turn];
+          turns = turn;
+        end
+      $display("channel %0d: error power %0.1f over %0d symbols (limit %0d), %0d decision errors at %0d quarter turns",
+               c, real'(power_total[c]) / real'(scored[c]), scored[c], power_limit[scored_qam[c]], fewest, turns);
+      if (power_total[c] >= longint'(power_limit[scored_qam[c]]) * longint'(scored[c]))
+        fail($sformatf("channel %0d did not acquire: error power over the limit", c));
+      if (fewest != 0) fail($sformatf("channel %0d did not acquire: %0d decision errors", c, fewest));
+    end
+  end
+endtask
+
 // symbol checker
 task automatic check_symbol();
   int channel;
@@ -679,6 +748,7 @@ task automatic check_symbol();
                    channel, index, pair_item[channel * MAX_ITEMS + index],
                    $signed(fec_soft_i), $signed(fec_soft_q), fec_decision,
                    $signed(entry[103:88]), $signed(entry[87:72]), entry[71:64]));
+  if (entry[63]) score_symbol(channel, entry);
   if (cycle >= rate_start) last_symbol_cycle[channel] = cycle;
   got[channel] = index + 1;
   if (symbol_total < 8 * MAX_ITEMS) symbol_cycle[symbol_total] = cycle;
@@ -960,11 +1030,17 @@ task automatic wait_ready_after_reset();
   end
 endtask
 
+// A channel left at reset gets no CHAN_CFG access here, as from software that only enables it.
 task automatic configure();
   axi_acquire(MAIN);
-  for (int c = 0; c < 8; c++) random_write(config_address(c), case_config[c], 4'hF);
+  for (int c = 0; c < 8; c++)
+    if (!case_at_reset[c]) random_write(config_address(c), case_config[c], 4'hF);
   random_write(ADDR_ENABLE, {24'd0, case_enable}, 4'hF);
-  check_all_registers();
+  check_register(ADDR_ID);
+  check_register(ADDR_PARAMS);
+  check_register(ADDR_ENABLE);
+  for (int c = 0; c < 8; c++)
+    if (!case_at_reset[c]) check_register(config_address(c));
   axi_release();
 endtask
 
@@ -1002,6 +1078,7 @@ task automatic finish_run();
   axi_release();
   if (aw_count != b_count || w_count != b_count || ar_count != r_count) fail("an AXI request was left without a response");
   for (int c = 0; c < LANES; c++) $display("channel %0d: %0d symbols checked", c, got[c]);
+  check_acquisition();
   $display("BENCH PASS");
   $finish;
 endtask
