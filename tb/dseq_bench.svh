@@ -172,10 +172,13 @@ function automatic logic [47:0] random_pair();
   return value;
 endfunction
 
+// Some simulators end the run only at the end of the time step, so the caller is held here and cannot
+// print a verdict of its own after the failure.
 task automatic fail(input string message);
   $display("ERROR at cycle %0d: %s", cycle, message);
   $display("BENCH FAIL");
   $finish;
+  forever @(posedge clk);
 endtask
 
 // case file
@@ -710,6 +713,8 @@ endtask
 task automatic check_acquisition();
   int fewest;
   int turns;
+  string miss;
+  miss = "";
   for (int c = 0; c < LANES; c++) begin
     if (scored[c] > 0) begin
       fewest = turn_errors[c][0];
@@ -721,11 +726,11 @@ task automatic check_acquisition();
         end
       $display("channel %0d: error power %0.1f over %0d symbols (limit %0d), %0d decision errors at %0d quarter turns",
                c, real'(power_total[c]) / real'(scored[c]), scored[c], power_limit[scored_qam[c]], fewest, turns);
-      if (power_total[c] >= longint'(power_limit[scored_qam[c]]) * longint'(scored[c]))
-        fail($sformatf("channel %0d did not acquire: error power over the limit", c));
-      if (fewest != 0) fail($sformatf("channel %0d did not acquire: %0d decision errors", c, fewest));
+      if (miss == "" && (fewest != 0 || power_total[c] >= longint'(power_limit[scored_qam[c]]) * longint'(scored[c])))
+        miss = $sformatf("channel %0d did not acquire", c);
     end
   end
+  if (miss != "") fail(miss);
 endtask
 
 // symbol checker
