@@ -210,17 +210,17 @@ Acquisition
 ~~~~~~~~~~~
 
 A channel acquires blind, first in CM mode and then in DD mode. CHAN_CFG
-resets to the CM setting for 64-QAM: mode CM, mu_ff 6, mu_fb 7, kp 3 and
-ki 12 (32'h0C03_0760, dseq interface, section Registers). The sequence
-is:
+resets to the acquisition setting for 64-QAM: mode CM, mu_ff 6, mu_fb 7,
+kp 3 and ki 12 (32'h0C03_0760, dseq interface, section Registers). The
+same steps and gains serve both modes. The sequence is:
 
 1. The channel is enabled. A 64-QAM channel needs no CHAN_CFG write before
    this. A 256-QAM channel is first written with the same setting and qam
    set (32'h0C03_0762).
 2. The channel runs in CM mode for 1000 symbols (64-QAM) or 2000 symbols
    (256-QAM).
-3. One CHAN_CFG write selects DD mode with mu_ff 7, mu_fb 7, kp 3 and ki 12
-   (32'h0C03_0771, or 32'h0C03_0773 for 256-QAM).
+3. One CHAN_CFG write sets the mode bit and leaves every other field as it
+   was (32'h0C03_0761, or 32'h0C03_0763 for 256-QAM).
 
 A channel has acquired when, over the last 500 symbols of a run in DD mode,
 the mean of abs(u)^2 is below 6400 (64-QAM) or 1600 (256-QAM), in units of
@@ -228,8 +228,9 @@ the mean of abs(u)^2 is below 6400 (64-QAM) or 1600 (256-QAM), in units of
 to a quarter turn. The limits put half the decision distance at 4.5 standard
 deviations per axis. The reference model acquires both constellations this
 way on its test channel, which has four echoes, a carrier offset of 2e-4 of
-the symbol rate and 40 dB SNR, and the testbench checks the 64-QAM sequence
-on the block.
+the symbol rate and 40 dB SNR. The testbench checks the 64-QAM sequence on
+the block and makes the switch as software does, by reading CHAN_CFG and
+writing the value back with the mode bit set.
 
 Schedule
 --------
