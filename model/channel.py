@@ -3,7 +3,7 @@ import dataclasses
 import math
 import random
 
-from dseq_model import CHAN_CFG_RESET, DD, Config, cfg_from_word, pack_pair, unpack_pair
+from dseq_model import CHAN_CFG_RESET, DD, cfg_from_word, pack_pair, unpack_pair
 
 ECHOES = ((-1, 0.06 - 0.04j), (1, 0.20 + 0.10j), (2, -0.10 + 0.06j), (4, 0.05 - 0.03j))
 PULSE_SPAN = 8
@@ -101,12 +101,12 @@ ACQUIRED_DELAY = 3
 
 
 def acquisition(qam):
-    # constant modulus from the register's reset value, which a 256-QAM channel changes in qam alone
+    # the register's reset value, with qam set for 256-QAM, and then the same word with the mode bit set
     cm_symbols, dd_symbols = (1000, 1500) if qam == 0 else (2000, 2000)
     cm_config = dataclasses.replace(cfg_from_word(CHAN_CFG_RESET), qam=qam)
     return [
         (cm_symbols, cm_config),
-        (dd_symbols, Config(mode=DD, qam=qam, mu_ff=7, mu_fb=7, kp=3, ki=12)),
+        (dd_symbols, dataclasses.replace(cm_config, mode=DD)),
     ]
 
 

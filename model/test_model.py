@@ -197,7 +197,7 @@ def test_acquisition_starts_from_reset():
     assert channel.acquisition(0)[0][1] == Config()
     assert channel.acquisition(1)[0][1] == Config(qam=1)
     assert cfg_word(channel.acquisition(1)[0][1]) == 0x0C030762
-    assert [cfg_word(schedule[1][1]) for schedule in map(channel.acquisition, (0, 1))] == [0x0C030771, 0x0C030773]
+    assert [cfg_word(schedule[1][1]) for schedule in map(channel.acquisition, (0, 1))] == [0x0C030761, 0x0C030763]
 
 
 def test_acquisition_64qam():
