@@ -26,6 +26,7 @@ localparam logic [3:0] ITEM_RESTART = 4'd5;
 localparam logic [3:0] ITEM_DISABLE = 4'd6;
 localparam logic [3:0] ITEM_ENABLE = 4'd7;
 localparam logic [3:0] ITEM_BARRIER = 4'd8;
+localparam logic [3:0] ITEM_SET = 4'd9;
 
 // channel states
 localparam int RUN = 0;
@@ -193,6 +194,7 @@ logic [7:0] case_enable = 8'd0;
 logic [7:0] case_at_reset = 8'd0;
 logic [31:0] case_config [8];
 int power_limit [2];
+bit scoring = 0;
 
 function automatic logic [127:0] case_item(input int channel, input int index);
   return case_memory[HEADER + channel * MAX_ITEMS + index];
@@ -209,6 +211,7 @@ task automatic load_case();
   case_at_reset = case_memory[1][15:8];
   power_limit[0] = int'(case_memory[10][15:0]);
   power_limit[1] = int'(case_memory[10][31:16]);
+  scoring = case_memory[10] != 128'd0;
   for (int c = 0; c < 8; c++) begin
     int pairs = 0;
     int index = 0;
@@ -222,6 +225,21 @@ task automatic load_case();
     end
     if (index > longest_stream) longest_stream = index;
   end
+endtask
+
+// differences from the model
+// A run that scores acquisition counts its differences and goes on, so that a block which differs from the
+// model still gets the acquisition verdict on its own output. The differences fail the run at its end.
+int differences = 0;
+string first_difference = "";
+
+task automatic difference(input string message);
+  if (!scoring) fail(message);
+  if (differences == 0) begin
+    first_difference = $sformatf("at cycle %0d: %s", cycle, message);
+    $display("difference %s", first_difference);
+  end
+  differences++;
 endtask
 
 // register shadow
@@ -749,10 +767,10 @@ task automatic check_symbol();
     fail($sformatf("channel %0d: symbol %0d from a pair sent after the channel was disabled", channel, index));
   entry = case_item(channel, pair_item[channel * MAX_ITEMS + index]);
   if (seen !== entry[103:64])
-    fail($sformatf("channel %0d symbol %0d (item %0d): soft %0d %0d decision 0x%02h, expected %0d %0d 0x%02h",
-                   channel, index, pair_item[channel * MAX_ITEMS + index],
-                   $signed(fec_soft_i), $signed(fec_soft_q), fec_decision,
-                   $signed(entry[103:88]), $signed(entry[87:72]), entry[71:64]));
+    difference($sformatf("channel %0d symbol %0d (item %0d): soft %0d %0d decision 0x%02h, expected %0d %0d 0x%02h",
+                         channel, index, pair_item[channel * MAX_ITEMS + index],
+                         $signed(fec_soft_i), $signed(fec_soft_q), fec_decision,
+                         $signed(entry[103:88]), $signed(entry[87:72]), entry[71:64]));
   if (entry[63]) score_symbol(channel, entry);
   if (cycle >= rate_start) last_symbol_cycle[channel] = cycle;
   got[channel] = index + 1;
@@ -949,12 +967,25 @@ endtask
 
 task automatic run_command(input int channel, input logic [127:0] entry);
   int delay;
+  logic [31:0] value;
   delay = int'(entry[119:104]);
   case (entry[127:124])
     ITEM_CFG: begin
       drain(channel);
       clk_steps(delay);
       reg_write(channel, config_address(channel), entry[31:0]);
+      state[channel] = RUN;
+    end
+    ITEM_SET: begin
+      drain(channel);
+      clk_steps(delay);
+      axi_acquire(channel);
+      random_read(config_address(channel), value);
+      if (value !== shadow_config[channel])
+        difference($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", config_address(channel), value,
+                             shadow_config[channel]));
+      random_write(config_address(channel), value | entry[31:0], 4'hF);
+      axi_release();
       state[channel] = RUN;
     end
     ITEM_RESTART: begin
@@ -1083,7 +1114,9 @@ task automatic finish_run();
   axi_release();
   if (aw_count != b_count || w_count != b_count || ar_count != r_count) fail("an AXI request was left without a response");
   for (int c = 0; c < LANES; c++) $display("channel %0d: %0d symbols checked", c, got[c]);
+  if (differences > 0) $display("%0d differences from the model", differences);
   check_acquisition();
+  if (differences > 0) fail($sformatf("%0d differences from the model, the first %s", differences, first_difference));
   $display("BENCH PASS");
   $finish;
 endtask

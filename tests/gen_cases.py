@@ -13,7 +13,7 @@ from dseq_model import CHAN_CFG_RESET, Channel, cfg_from_word, cfg_word, pack_pa
 MAX_ITEMS = 8192
 HEADER = 16
 MAGIC = 0x64736571
-END, PAIR, DROP, IDLE, CFG, RESTART, DISABLE, ENABLE, BARRIER = range(9)
+END, PAIR, DROP, IDLE, CFG, RESTART, DISABLE, ENABLE, BARRIER, SET = range(10)
 
 MILD_ECHOES = ((1, 0.08 + 0.05j), (2, -0.04 + 0.02j))
 
@@ -42,7 +42,8 @@ class Stream:
     # An item is 128 bits: kind in 127:124, tag in 123:120, a delay or count in 119:104, the expected
     # soft I, soft Q and decision in 103:64, and the pair or register word in 47:0. A pair whose symbol
     # the bench scores for acquisition has bit 63 set, the constellation in bit 56, and in 55:48 the
-    # decision byte of the symbol sent ACQUIRED_DELAY symbols before it.
+    # decision byte of the symbol sent ACQUIRED_DELAY symbols before it. A SET item makes the bench read CHAN_CFG
+    # and write it back with the bits of its word set.
     def add(self, kind, data=0, param=0, aux=0, expected=0, scored=0):
         self.items.append(kind << 124 | aux << 120 | param << 104 | expected << 64 | scored << 48 | data)
 
@@ -71,6 +72,10 @@ class Stream:
     def configure(self, word, delay=0):
         self.add(CFG, word, param=delay)
         self.config = cfg_from_word(word)
+
+    def set_bits(self, bits, delay=0):
+        self.add(SET, bits, param=delay)
+        self.config = cfg_from_word(cfg_word(self.config) | bits)
 
     def restart(self, delay=0):
         self.add(RESTART, param=delay)
@@ -244,8 +249,12 @@ def acquire(decision_directed=1000):
 
 
 def acquire_from_reset(decision_directed=1000):
-    # every channel starts from the CHAN_CFG reset value, and one write switches it to decision-directed mode
+    # Every channel starts from the CHAN_CFG reset value. The switch to decision-directed mode reads CHAN_CFG
+    # and writes it back with the mode bit set, so a block with another reset value keeps that value's steps.
     (constant_modulus, cm_config), (_, dd_config) = cable.acquisition(0)
+    mode_bit = cfg_word(dd_config) ^ cfg_word(cm_config)
+    if mode_bit != 1:
+        raise ValueError("the model's acquisition changes more than the mode bit")
     streams = [Stream(number, CHAN_CFG_RESET, at_reset=True) for number in range(8)]
     count = constant_modulus + decision_directed
     start = count - cable.MEASURED_SYMBOLS
@@ -255,7 +264,7 @@ def acquire_from_reset(decision_directed=1000):
         offset = (1.5e-4, 2e-4, -1e-4, 0.5e-4, -2e-4, 1e-4, -1.5e-4, -0.5e-4)[stream.number]
         words, symbols = cable.transmit(count, 0, 1100 + stream.number, cfo=offset)
         stream.pairs(words[:constant_modulus])
-        stream.configure(cfg_word(dd_config), delay=stream.number)
+        stream.set_bits(mode_bit, delay=stream.number)
         stream.pairs(words[constant_modulus:start])
         for n in range(start, count):
             stream.pair(words[n], sent=symbols[n - cable.ACQUIRED_DELAY])
