@@ -11,7 +11,11 @@ localparam logic [11:0] ADDR_ENABLE = 12'h008;
 localparam logic [11:0] ADDR_STATUS = 12'h00C;
 localparam logic [31:0] ID_VALUE = 32'h4453_4551;
 localparam logic [31:0] PARAMS_VALUE = {8'd0, 8'(LANES), 8'd4, 8'(LANES)};
+`ifdef DSEQ_RELEASE_1_0
+localparam logic [31:0] CFG_RESET = 32'h0C04_0CA0;
+`else
 localparam logic [31:0] CFG_RESET = 32'h0C03_0760;
+`endif
 localparam logic [31:0] CFG_FIELDS = 32'h1F1F_0FF3;
 localparam logic [1:0] OKAY = 2'b00;
 localparam logic [1:0] SLVERR = 2'b10;
