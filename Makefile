@@ -31,10 +31,11 @@ congestion-picture: $(BUILD_DIR)/congestion.png
 
 # content stamps
 # a stamp holds a hash of a step's inputs and is rewritten only when that hash changes, so a step is
-# redone when the content of its inputs changes, whatever their dates
-$(BUILD_DIR)/stamps/%.sha256: $$(inputs_$$*) FORCE
+# redone when the content of its inputs changes, whatever their dates. values_NAME holds settings that
+# reach a step from make alone, such as macros of the RTL, and is hashed with the files.
+%.sha256: $$(inputs_$$(notdir $$*)) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(inputs_$*) | sha256sum > $@.new
+	@{ sha256sum $(inputs_$(notdir $*)); $(if $(values_$(notdir $*)),echo '$(values_$(notdir $*))';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # run a step with its log, and show the end of the log if it fails
@@ -53,10 +54,14 @@ $(BUILD_DIR)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 # synthesis
+# the layout is release 1.0's, whose RTL is selected by DSEQ_RELEASE_1_0. later releases are ECOs on its
+# final database (eco-1.1 below).
+RELEASE_DEFINES := DSEQ_RELEASE_1_0
 inputs_synth = $(RTL) $(SRAM_LIBS) tools/synth.tcl flow/settings.tcl constraints/func.sdc
+values_synth = defines $(RELEASE_DEFINES)
 $(BUILD_DIR)/synth/synth.v: $(BUILD_DIR)/stamps/synth.sha256
 	@mkdir -p $(BUILD_DIR)/synth
-	$(call run,$(call synthesize,$(BUILD_DIR)/synth,$(RTL)),synth)
+	$(call run,$(call synthesize,$(BUILD_DIR)/synth,$(RTL),$(RELEASE_DEFINES)),synth)
 
 # layout through detailed placement, one database a stage
 inputs_1_floorplan = $(BUILD_DIR)/synth/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
@@ -153,7 +158,7 @@ $(BUILD_DIR)/congestion.png: $(BUILD_DIR)/stamps/congestion_picture.sha256
 		--congestion $(BUILD_DIR)/reports/congestion.rpt --width 1000,congestion_picture)
 
 # stamps that only pattern rules reach are intermediate files to make, which would delete them after the run
-.PRECIOUS: $(BUILD_DIR)/stamps/%.sha256
+.PRECIOUS: %.sha256
 
 # equivalence with the RTL
 # layout netlists are proved in functional mode, with scan_en held low
@@ -161,8 +166,9 @@ equiv: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/14_metal_fill/pass
 equiv-place: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/8_place/pass
 
 inputs_equiv_synth = $(BUILD_DIR)/synth/synth.v $(RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
+values_equiv_synth = $(values_synth)
 $(BUILD_DIR)/equiv/synth/pass: $(BUILD_DIR)/stamps/equiv_synth.sha256
-	$(call run,$(call prove_equal,synth,$(BUILD_DIR)/synth/synth.v,$(BUILD_DIR)/equiv/synth,$(RTL)),equiv_synth)
+	$(call run,$(call prove_equal,synth,$(BUILD_DIR)/synth/synth.v,$(BUILD_DIR)/equiv/synth,$(RTL),$(RELEASE_DEFINES)),equiv_synth)
 
 # a layout netlist is proved against the synthesized netlist once that has passed against the RTL
 inputs_equiv_layout = $(BUILD_DIR)/synth/synth.v scripts/equiv.tcl flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
