@@ -22,6 +22,9 @@ elaboration_error := : error:
 prove_equal = RTL_DEFINES='$(5)' tools/equivalence/prove.sh $(1) $(2) $(3) $(4)
 equivalence_files = $(wildcard tools/equivalence/*)
 
+# registers whose next state differs: $(call changed_registers,RELEASE_NETLIST,NEW_NETLIST,RUN_DIR,LIST)
+changed_registers = tools/equivalence/changed_registers.sh $(1) $(2) $(3) $(4)
+
 # GDS merge: $(call merge_gds,SCRIPT,ARGUMENTS)
 merge_gds = $(GDS_TOOL) -zz -r $(1) $(2)
 

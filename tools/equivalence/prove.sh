@@ -46,7 +46,7 @@ case $job in
         gatesyn ref --top "$top" "${library_args[@]}" "${define_args[@]}" --threads "$threads" \
             --findings "$inputs/findings.txt" -o "$inputs/golden.v" "$@"
         cp "$netlist" "$inputs/netlist.v"
-        cp -r "$BUILD_DIR/synth/stages" "$inputs/stages"
+        cp -r "$(dirname "$netlist")/stages" "$inputs/stages"
         golden="['in/golden.v', 'in/golden.v.boxes']"
         candidate="['in/netlist.v', 'in/golden.v.boxes']"
         hints="hints: ['in/stages']"
