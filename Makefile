@@ -8,7 +8,7 @@ export BUILD_DIR := build/dseq
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
-.PHONY: all synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
+.PHONY: all eco-1.1 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
 	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff clean FORCE
 .SECONDEXPANSION:
@@ -38,10 +38,10 @@ congestion-picture: $(BUILD_DIR)/congestion.png
 	@{ sha256sum $(inputs_$(notdir $*)); $(if $(values_$(notdir $*)),echo '$(values_$(notdir $*))';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# run a step with its log, and show the end of the log if it fails
-run = @mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports; \
+# run a step with its log, and show the end of the log if it fails: $(call run,COMMAND,NAME[,BUILD_FOLDER])
+run = @mkdir -p $(or $(3),$(BUILD_DIR))/logs $(or $(3),$(BUILD_DIR))/reports; \
 	start=$$(date +%s); \
-	$(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/logs/$(2).log; exit 1; }; \
+	$(1) > $(or $(3),$(BUILD_DIR))/logs/$(2).log 2>&1 || { tail -30 $(or $(3),$(BUILD_DIR))/logs/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 
 # SRAM timing views
@@ -178,6 +178,62 @@ $(BUILD_DIR)/equiv/%/pass: $(BUILD_DIR)/stamps/equiv_%.sha256 $(BUILD_DIR)/equiv
 	$(call run,EQUIV_DATABASE=$(BUILD_DIR)/$*.odb EQUIV_NETLIST=$(BUILD_DIR)/equiv/$*.v \
 		$(call layout_stage,scripts/equiv.tcl),equiv_$*_netlist)
 	$(call run,$(call prove_equal,layout,$(BUILD_DIR)/equiv/$*.v,$(BUILD_DIR)/equiv/$*,$(BUILD_DIR)/synth/synth.v),equiv_$*)
+
+# release 1.1
+# an ECO on release 1.0's final database: the changed registers' fan-in cones are copied from release
+# 1.1's netlist into it, the logic that they leave dead is removed, and the new cells are placed, routed
+# and filled with every other cell in place
+ECO_DIR := build/dseq_1_1
+ECO_PREFIX := eco_1_1_
+ECO_DEFINES :=
+
+eco-1.1: $(ECO_DIR)/final.gds $(ECO_DIR)/equiv/synth/pass $(ECO_DIR)/equiv/eco/pass
+
+inputs_eco_synth = $(inputs_synth)
+values_eco_synth = defines $(ECO_DEFINES)
+$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/stamps/eco_synth.sha256
+	@mkdir -p $(ECO_DIR)/synth
+	$(call run,$(call synthesize,$(ECO_DIR)/synth,$(RTL),$(ECO_DEFINES)),synth,$(ECO_DIR))
+
+inputs_eco_equiv_synth = $(ECO_DIR)/synth/synth.v $(RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
+values_eco_equiv_synth = $(values_eco_synth)
+$(ECO_DIR)/equiv/synth/pass: $(ECO_DIR)/stamps/eco_equiv_synth.sha256
+	$(call run,$(call prove_equal,synth,$(ECO_DIR)/synth/synth.v,$(ECO_DIR)/equiv/synth,$(RTL),$(ECO_DEFINES)),equiv_synth,$(ECO_DIR))
+
+# the registers whose next state differs between the two releases' netlists
+inputs_eco_changed = $(BUILD_DIR)/synth/synth.v $(ECO_DIR)/synth/synth.v flow/settings.tcl $(SRAM_LIBS) \
+	$(equivalence_files)
+$(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/stamps/eco_changed.sha256
+	$(call run,$(call changed_registers,$(BUILD_DIR)/synth/synth.v,$(ECO_DIR)/synth/synth.v,$(ECO_DIR)/changed,$@),changed,$(ECO_DIR))
+
+inputs_eco_patch = $(ECO_DIR)/synth/synth.v $(ECO_DIR)/changed_registers.txt scripts/cone_copy.py $(SRAM_LIBS)
+$(ECO_DIR)/patch.txt: $(ECO_DIR)/stamps/eco_patch.sha256
+	$(call run,python3 scripts/cone_copy.py --netlist $(ECO_DIR)/synth/synth.v --registers $(ECO_DIR)/changed_registers.txt \
+		--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_LIBS)) \
+		--prefix $(ECO_PREFIX) --out $@,patch,$(ECO_DIR))
+
+inputs_eco_layout = $(BUILD_DIR)/14_metal_fill.odb $(ECO_DIR)/patch.txt flow/eco_1_1.tcl flow/parasitics.tcl \
+	flow/fill_rules.json $(LAYOUT_COMMON)
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_layout.sha256
+	$(call run,ECO_DIR=$(ECO_DIR) ECO_PREFIX=$(ECO_PREFIX) ECO_PATCH=$(ECO_DIR)/patch.txt \
+		$(call layout_stage,flow/eco_1_1.tcl),eco,$(ECO_DIR))
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/eco.odb
+	@test -f $@
+
+inputs_eco_gds = $(ECO_DIR)/final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/eco_gds.sha256
+	$(call run,$(call merge_gds,flow/gds.py,-rd def_file=$(ECO_DIR)/final.def -rd out_file=$@ \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
+		-rd top=dseq),gds,$(ECO_DIR))
+
+# the ECO's netlist against release 1.1's synthesized netlist
+inputs_eco_equiv_layout = $(ECO_DIR)/eco.odb $(ECO_DIR)/synth/synth.v scripts/equiv.tcl flow/settings.tcl \
+	$(SRAM_LIBS) $(equivalence_files)
+$(ECO_DIR)/equiv/eco/pass: $(ECO_DIR)/stamps/eco_equiv_layout.sha256 $(ECO_DIR)/equiv/synth/pass
+	$(call run,EQUIV_DATABASE=$(ECO_DIR)/eco.odb EQUIV_NETLIST=$(ECO_DIR)/equiv/eco.v \
+		$(call layout_stage,scripts/equiv.tcl),equiv_eco_netlist,$(ECO_DIR))
+	$(call run,$(call prove_equal,layout,$(ECO_DIR)/equiv/eco.v,$(ECO_DIR)/equiv/eco,$(ECO_DIR)/synth/synth.v),equiv_eco,$(ECO_DIR))
 
 # hand-off views, from the signed-off database
 views_dir := $(BUILD_DIR)/views/14_metal_fill
