@@ -397,4 +397,4 @@ density-signoff: $(BUILD_DIR)/final.gds
 	signoff run signoff/dseq_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_density
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff
+	rm -rf $(BUILD_DIR) $(ECO_DIR) build/signoff
