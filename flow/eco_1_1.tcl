@@ -32,6 +32,16 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc meets {box boxes} {
+    foreach other $boxes {
+        lassign $other x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc median {values} {
     set sorted [lsort -integer $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -500,8 +510,106 @@ foreach fill [$block getFills] {
 }
 puts "eco: $fill_removed fill shapes removed along the new routes"
 
+# the rest of the fill leaves the design for the route and is put back unchanged after it. the metal fill
+# stage keeps only the default spacing to the clock nets, whose rule asks for more, and the router rewires
+# every clock net that it finds so, whether or not the ECO touched it.
+set kept_fill {}
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    lappend kept_fill [list [$fill getTechLayer] [$fill needsOPC] [$fill maskNumber] \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    odb::dbFill_destroy $fill
+}
+
+# wires held in place
+# the router also moves wires of other nets to make way for the new ones. a net whose guides cross no new
+# cell is made special for the route, which keeps its wires fixed. the nets over the new cells stay free,
+# because holding those too leaves some new pins with no access point.
+set access_margin [expr {round(1.0 * $dbu)}]
+set cell_boxes {}
+foreach inst $added {
+    set box [$inst getBBox]
+    lappend cell_boxes [list [expr {[$box xMin] - $access_margin}] [expr {[$box yMin] - $access_margin}] \
+        [expr {[$box xMax] + $access_margin}] [expr {[$box yMax] + $access_margin}]]
+}
+set held {}
+set free 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set over 0
+    foreach guide [$net getGuides] {
+        if {[meets [$guide getBox] $cell_boxes]} {
+            set over 1
+            break
+        }
+    }
+    if {$over} {
+        incr free
+    } else {
+        $net setSpecial
+        lappend held $net
+    }
+}
+puts "eco: [llength $held] nets held for the route, $free nets over the new cells free"
+
 detailed_route -output_drc $reports/eco_route_drc.rpt -or_seed $route_seed -verbose 1
+foreach net $held {
+    $net clearSpecial
+}
 check_antennas -report_file $reports/eco_route_antennas.txt
+
+# fill put back, less any shape within fill_spacing of a new wire
+set fill_spacing [expr {round(1.0 * $dbu)}]
+set wire_bins [dict create]
+set shape [odb::dbShape]
+set wire_shapes [odb::dbWireShapeItr]
+foreach net $rerouted {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $wire_shapes begin $wire
+    while {[$wire_shapes next $shape]} {
+        set x1 [expr {[$shape xMin] - $fill_spacing}]
+        set y1 [expr {[$shape yMin] - $fill_spacing}]
+        set x2 [expr {[$shape xMax] + $fill_spacing}]
+        set y2 [expr {[$shape yMax] + $fill_spacing}]
+        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                dict lappend wire_bins $i,$j [list $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+}
+set fill_restored 0
+set fill_left_out 0
+foreach entry $kept_fill {
+    lassign $entry layer opc mask x1 y1 x2 y2
+    set near 0
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin && !$near} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin && !$near} {incr j} {
+            if {![dict exists $wire_bins $i,$j]} {
+                continue
+            }
+            foreach other [dict get $wire_bins $i,$j] {
+                lassign $other a1 b1 a2 b2
+                if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+                    set near 1
+                    break
+                }
+            }
+        }
+    }
+    if {$near} {
+        incr fill_left_out
+    } else {
+        odb::dbFill_create $block $opc $mask $layer $x1 $y1 $x2 $y2
+        incr fill_restored
+    }
+}
+puts "eco: $fill_restored fill shapes put back, $fill_left_out left out beside new wires"
 
 # critical nets, as the metal fill stage finds them
 read_routed_parasitics unfilled
@@ -587,8 +695,6 @@ foreach bterm [$block getBTerms] {
 }
 set critical_clearance [expr {round(1.5 * $dbu)}]
 set keepouts [dict create]
-set shape [odb::dbShape]
-set wire_shapes [odb::dbWireShapeItr]
 dict for {net unused} $critical_nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -614,14 +720,30 @@ dict for {net unused} $critical_nets {
     }
 }
 
-proc meets {box boxes} {
-    foreach other $boxes {
-        lassign $other x1 y1 x2 y2
-        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-            return 1
+# new fill also keeps the spacing of the clock and reset trees' rules (0.56 um at most) on their own
+# layer. the metal fill stage gives those nets only the default spacing, and a redrawn tile would add to it.
+set rule_clearance [expr {round(0.6 * $dbu)}]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getNonDefaultRule] eq "NULL" || $wire eq "NULL"} {
+        continue
+    }
+    $wire_shapes begin $wire
+    while {[$wire_shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        set x1 [expr {[$shape xMin] - $rule_clearance}]
+        set y1 [expr {[$shape yMin] - $rule_clearance}]
+        set x2 [expr {[$shape xMax] + $rule_clearance}]
+        set y2 [expr {[$shape yMax] + $rule_clearance}]
+        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                dict lappend keepouts $layer,$i,$j [list $x1 $y1 $x2 $y2]
+            }
         }
     }
-    return 0
 }
 
 set fill_added 0
@@ -650,7 +772,7 @@ foreach fill [$block getFills] {
         incr fill_added
     }
 }
-puts "eco: [dict size $tile_areas] tiles filled, $fill_added fill shapes drawn again, $fill_dropped drawn outside the windows or too near a pin or critical net"
+puts "eco: [dict size $tile_areas] tiles filled, $fill_added fill shapes drawn again, $fill_dropped drawn outside the windows or too near a pin, a critical net or a tree"
 
 write_db $build_dir/eco.odb
 write_def $build_dir/final.def
@@ -701,7 +823,8 @@ puts $record "cells removed         [llength $removed_cells] dead, [llength $rem
 puts $record "cells resized         [llength $resized]"
 puts $record "cells moved           [llength $moved]"
 puts $record "nets rerouted         [llength $rerouted]"
-puts $record "fill shapes           $fill_removed removed along the new routes, $fill_added drawn again"
+puts $record "nets held             [llength $held], $free free over the new cells"
+puts $record "fill shapes           $fill_removed removed along the new routes, $fill_added drawn again, $fill_left_out left out beside new wires"
 puts $record "placement report      [lines_of $reports/eco_placement.txt] lines"
 puts $record "route check report    [lines_of $reports/final_drc.rpt] lines"
 puts $record "antenna violations    $antenna_violations"
