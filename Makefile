@@ -5,10 +5,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
 export BUILD_DIR := build/dseq
 
+# the final layout that the views and the own checks read. a release made as an ECO passes its own folder
+# and database to a recursive make (views-1.1, own-checks-1.1).
+FINAL_DIR ?= $(BUILD_DIR)
+FINAL_DB ?= 14_metal_fill
+
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
 .PHONY: all eco-1.1 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
+	equiv-1.1 views-1.1 views-commit-1.1 own-checks-1.1 density-signoff-1.1 signoff-1.1 release-1.1 \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
 	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff clean FORCE
 .SECONDEXPANSION:
@@ -236,53 +242,64 @@ $(ECO_DIR)/equiv/eco/pass: $(ECO_DIR)/stamps/eco_equiv_layout.sha256 $(ECO_DIR)/
 	$(call run,$(call prove_equal,layout,$(ECO_DIR)/equiv/eco.v,$(ECO_DIR)/equiv/eco,$(ECO_DIR)/synth/synth.v),equiv_eco,$(ECO_DIR))
 
 # hand-off views, from the signed-off database
-views_dir := $(BUILD_DIR)/views/14_metal_fill
-views_session = VIEWS_DATABASE=$(BUILD_DIR)/14_metal_fill.odb VIEWS_DIR=$(views_dir)
+views_dir := $(FINAL_DIR)/views/$(FINAL_DB)
+views_session = VIEWS_DATABASE=$(FINAL_DIR)/$(FINAL_DB).odb VIEWS_DIR=$(views_dir)
 views_written = $(addprefix $(views_dir)/,dseq.gds dseq.lef dseq.v dseq_physical.v dseq_slow.spef dseq_fast.spef \
 	dseq_func.sdc dseq_shift.sdc dseq_slow.lib dseq_fast.lib)
 views: $(views_written) $(views_dir)/read_back.pass
 
-inputs_views_14_metal_fill = $(BUILD_DIR)/14_metal_fill.odb scripts/views.tcl scripts/pin_antenna.tcl \
+inputs_views_$(FINAL_DB) = $(FINAL_DIR)/$(FINAL_DB).odb scripts/views.tcl scripts/pin_antenna.tcl \
 	flow/parasitics.tcl constraints/shift.sdc $(LAYOUT_COMMON)
-$(views_dir)/dseq.lef: $(BUILD_DIR)/stamps/views_14_metal_fill.sha256
-	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_14_metal_fill)
+$(views_dir)/dseq.lef: $(FINAL_DIR)/stamps/views_$(FINAL_DB).sha256
+	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_$(FINAL_DB),$(FINAL_DIR))
 
 $(addprefix $(views_dir)/,dseq.v dseq_physical.v dseq_slow.spef dseq_fast.spef dseq_func.sdc dseq_shift.sdc): \
 		$(views_dir)/dseq.lef
 	@test -f $@
 
 # one session a corner
-inputs_views_14_metal_fill_slow = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_slow.spef scripts/views_corner.tcl \
+inputs_views_$(FINAL_DB)_slow = $(FINAL_DIR)/$(FINAL_DB).odb $(views_dir)/dseq_slow.spef scripts/views_corner.tcl \
 	$(LAYOUT_COMMON)
-inputs_views_14_metal_fill_fast = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_fast.spef scripts/views_corner.tcl \
+inputs_views_$(FINAL_DB)_fast = $(FINAL_DIR)/$(FINAL_DB).odb $(views_dir)/dseq_fast.spef scripts/views_corner.tcl \
 	$(LAYOUT_COMMON)
-$(views_dir)/dseq_%.lib: $(BUILD_DIR)/stamps/views_14_metal_fill_%.sha256
-	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_14_metal_fill_$*)
+$(views_dir)/dseq_%.lib: $(FINAL_DIR)/stamps/views_$(FINAL_DB)_%.sha256
+	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_$(FINAL_DB)_$*,$(FINAL_DIR))
 
-$(views_dir)/dseq.gds: $(BUILD_DIR)/final.gds
+$(views_dir)/dseq.gds: $(FINAL_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # each view read once by the tool that an integrator reads it with
-inputs_views_read_back = $(views_written) $(BUILD_DIR)/final.def scripts/views_read_back.sh \
+inputs_views_read_back = $(views_written) $(FINAL_DIR)/final.def scripts/views_read_back.sh \
 	$(wildcard scripts/read_back_*) flow/settings.tcl $(SRAM_LIBS)
-$(views_dir)/read_back.pass: $(BUILD_DIR)/stamps/views_read_back.sha256
+$(views_dir)/read_back.pass: $(FINAL_DIR)/stamps/views_read_back.sha256
 	@rm -f $@
-	$(call run,scripts/views_read_back.sh --def $(BUILD_DIR)/final.def $(views_dir),views_read_back)
+	$(call run,scripts/views_read_back.sh --def $(FINAL_DIR)/final.def $(views_dir),views_read_back,$(FINAL_DIR))
 	@touch $@
 
 # the release's LEF and Liberty models, committed in views/
 views-commit: $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib read_back.pass)
 	cp $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) views/
 
+# release 1.1's views, from the ECO's final database. its LEF is committed beside the models only where it
+# differs from release 1.0's.
+eco_views_dir := $(ECO_DIR)/views/eco
+views-1.1: eco-1.1
+	$(MAKE) views FINAL_DIR=$(ECO_DIR) FINAL_DB=eco
+
+views-commit-1.1: views-1.1
+	mkdir -p views/release-1.1
+	cp $(addprefix $(eco_views_dir)/,dseq_slow.lib dseq_fast.lib) views/release-1.1/
+	cmp -s $(eco_views_dir)/dseq.lef views/dseq.lef || cp $(eco_views_dir)/dseq.lef views/release-1.1/
+
 # density of the final GDS over the die and over 800 um windows, a report beside sign-off's density rules
 PYTHON_EXE ?= python3
-density-report: $(BUILD_DIR)/final.gds
-	$(PYTHON_EXE) scripts/density_report.py $(BUILD_DIR)/final.gds
+density-report: $(FINAL_DIR)/final.gds
+	$(PYTHON_EXE) scripts/density_report.py $(FINAL_DIR)/final.gds
 
 # antenna data of the LEF pins against the layout and the kit's cell LEF
-antenna-check: $(views_dir)/dseq.lef $(BUILD_DIR)/final.def
-	python3 scripts/check_pin_antenna.py --lef $(views_dir)/dseq.lef --def $(BUILD_DIR)/final.def \
+antenna-check: $(views_dir)/dseq.lef $(FINAL_DIR)/final.def
+	python3 scripts/check_pin_antenna.py --lef $(views_dir)/dseq.lef --def $(FINAL_DIR)/final.def \
 		--show fec_ready --show fec_valid $(GDS_LEFS)
 
 # checks
@@ -293,14 +310,14 @@ check: $(BUILD_DIR)/place.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) flow/settings.tcl
 
 # the reset tree's double spacing, kept by the router
-ndr-spacing: $(BUILD_DIR)/final.def
-	python3 scripts/ndr_spacing.py $(BUILD_DIR)/final.def reset_tree --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ndr-spacing: $(FINAL_DIR)/final.def
+	python3 scripts/ndr_spacing.py $(FINAL_DIR)/final.def reset_tree --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 flow-check: $(BUILD_DIR)/14_metal_fill.odb
 	scripts/flow_check.sh $(BUILD_DIR)/14_metal_fill.odb
 
 # simulation and the project's own checks
-CHECKS_DIR := $(BUILD_DIR)/checks
+CHECKS_DIR := $(FINAL_DIR)/checks
 model-test:
 	python3 model/test_model.py
 
@@ -320,23 +337,25 @@ reset-x:
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
 
 # the routed parasitics of the final database, the nominal extraction standing in at the typical corner
-insertion-delay: $(BUILD_DIR)/14_metal_fill.odb
-	ln -sf final.spef $(BUILD_DIR)/final_typ.spef
-	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay --spef $(BUILD_DIR)/final_CORNER.spef \
-		$(BUILD_DIR)/14_metal_fill.odb
+insertion-delay: $(FINAL_DIR)/$(FINAL_DB).odb
+	ln -sf final.spef $(FINAL_DIR)/final_typ.spef
+	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay --spef $(FINAL_DIR)/final_CORNER.spef \
+		$(FINAL_DIR)/$(FINAL_DB).odb
 
-scan-shift: $(BUILD_DIR)/14_metal_fill.odb
-	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/14_metal_fill.odb
+# the chains are stitched in release 1.0's build, and an ECO keeps them
+scan-shift: $(FINAL_DIR)/$(FINAL_DB).odb
+	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift --chains $(BUILD_DIR)/reports/scan_chains.txt \
+		$(FINAL_DIR)/$(FINAL_DB).odb
 
 # the macro from its LEF and Liberty models between stand-ins of its neighbours, against the flat reading
 # of the routed layout. the neighbours' registers are clocked at the mean arrival of the macro's, from the
 # insertion delay check (dseq integration notes, section Clocks); INTEGRATION_CLOCK=pins clocks them at the
 # macro's clock pins instead.
 INTEGRATION_CLOCK ?= mean
-integration_inputs = $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) $(BUILD_DIR)/final.def
+integration_inputs = $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) $(FINAL_DIR)/final.def
 integration-check: $(integration_inputs) insertion-delay
-	scripts/integration_check.sh --work $(CHECKS_DIR)/integration --views $(views_dir) --clock $(INTEGRATION_CLOCK) \
-		--latency $(CHECKS_DIR)/insertion_delay
+	scripts/integration_check.sh --work $(CHECKS_DIR)/integration --views $(views_dir) --def $(FINAL_DIR)/final.def \
+		--spef $(FINAL_DIR)/final_CORNER.spef --clock $(INTEGRATION_CLOCK) --latency $(CHECKS_DIR)/insertion_delay
 
 own-checks: reset-x insertion-delay scan-shift integration-check sim-lanes4 sum-wrap lanes-refused check antenna-check \
 	ndr-spacing
@@ -395,6 +414,25 @@ release: all views equiv
 # release configuration leaves the deck out, as it holds the chip's TopMetal2 rule (signoff/pending)
 density-signoff: $(BUILD_DIR)/final.gds
 	signoff run signoff/dseq_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_density
+
+# release 1.1, judged as release 1.0 is, on the ECO's build
+equiv-1.1: $(ECO_DIR)/equiv/synth/pass $(ECO_DIR)/equiv/eco/pass
+
+own-checks-1.1:
+	$(MAKE) own-checks FINAL_DIR=$(ECO_DIR) FINAL_DB=eco
+
+signoff-1.1: eco-1.1 views-1.1 equiv-1.1
+	signoff run signoff/dseq_1_1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_1
+	$(MAKE) density-signoff-1.1
+	$(MAKE) own-checks-1.1
+
+release-1.1: eco-1.1 views-1.1 equiv-1.1
+	signoff run signoff/dseq_1_1.toml --release $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_1.release
+	$(MAKE) density-signoff-1.1
+	$(MAKE) own-checks-1.1
+
+density-signoff-1.1: $(ECO_DIR)/final.gds
+	signoff run signoff/dseq_1_1_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_1_1_density
 
 clean:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) build/signoff
