@@ -10,6 +10,20 @@ synth = "build/dseq_1_1/synth/synth.v"
 def = "build/dseq_1_1/final.def"
 gds = "build/dseq_1_1/final.gds"
 
+# release 1.1's views, made by make views-1.1 and copied by make views-commit-1.1. the LEF differs from
+# release 1.0's only in the antenna data of rst_n and scan_mode, whose nets reach the ECO's new gate.
+[[rebuilt]]
+committed = "views/release-1.1/dseq.lef"
+built = "build/dseq_1_1/views/eco/dseq.lef"
+
+[[rebuilt]]
+committed = "views/release-1.1/dseq_slow.lib"
+built = "build/dseq_1_1/views/eco/dseq_slow.lib"
+
+[[rebuilt]]
+committed = "views/release-1.1/dseq_fast.lib"
+built = "build/dseq_1_1/views/eco/dseq_fast.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
