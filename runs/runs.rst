@@ -211,3 +211,26 @@ did not reach the stage that gives the figure.
      - 0
      - 2,905,121 (with SRAMs)
      - `Hold margin at global route <06-hold-margin.rst>`_
+   * - 22
+     - 7175636
+     - make eco-1.1 on run 19's build (release 1.1); frozen passes with
+       618 nets rerouted, 243 of them untouched by the ECO
+     - +0.157
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - -
+     - `Release 1.1's ECO route <07-release-1-1-eco-routing.rst>`_
+   * - 23
+     - de31b23, views 95ae2de
+     - make views-1.1 and views-commit-1.1 (release 1.1), fill set aside
+       and untouched wires held; frozen, equiv and rebuilt pass, 408 nets
+       rerouted, 30 untouched
+     - +0.157
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - -
+     - `Release 1.1's ECO route <07-release-1-1-eco-routing.rst>`_

@@ -1,0 +1,94 @@
+Release 1.1's ECO route
+=======================
+
+Release 1.1 is an ECO on release 1.0's final database (``make eco-1.1``). Its
+first version rerouted the 258 nets whose pins it changed, and the frozen
+check of ``signoff/dseq_1_1.toml`` then counted 618 rerouted nets: 148 new,
+119 removed and 353 existing nets whose wires changed. Of those 353, 243 kept
+their pins, and 113 of the 243 were clock nets. Runs 22 and 23 found why and
+changed the ECO's route, judged by the frozen check and by a comparison of
+each net's wires between release 1.0's final DEF and the ECO's.
+
+Cause
+-----
+
+The incremental global route gave no untouched net new guides, so the changes
+came from the detailed route. Two things drove it.
+
+The metal fill stage of release 1.0 keeps the fill at the default spacing from
+every wire, and the clock and reset trees route under a non-default rule with
+up to 0.56 um of spacing. The router reads the 256 places where fill lies
+inside that spacing as faults and rewires those tree nets whenever it runs. A
+detailed route of release 1.0's final database with no edit changed 127 nets
+(98 of them ``clknet_*``, the rest gated clock nets), and none once the fill
+had been taken off first::
+
+    [WARNING DRT-9920] The spacing of a non-default rule is not kept at 256 places; ...
+
+The router also moves sound wires of other nets to make way for new ones. Its
+first pass left 68 violations around the new cells and the long new branches
+of ``rst_n`` and ``scan_mode``, which now reach a gate of the ECO at the north
+edge of the spine. Marking the other nets don't-touch or routing them first
+changed nothing.
+
+Fix
+---
+
+The ECO now takes the whole fill off before the detailed route and puts it
+back unchanged after it, less the 671 shapes within 1 um of a new wire. For the
+route, every net whose guides cross no new cell is made special, which holds
+its wires in place. Holding every untouched net left 30 pins of the new cells
+with no access point, so the 594 nets over the new cells stay free. Fill drawn
+again in the windows of the new routes keeps 0.6 um from the tree nets on
+their own layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 22 (7175636)
+     - run 23 (de31b23)
+   * - existing nets with new wires and the same pins
+     - 243
+     - 30
+   * - of those, clock nets
+     - 113
+     - 0
+   * - frozen ``nets_rerouted``
+     - 618
+     - 408
+   * - router violations after the route, ``check_drc``
+     - 0, 0
+     - 0, 0
+   * - places where metal lies inside a tree's rule spacing
+     - 28
+     - 292 (release 1.0: 256)
+   * - slow setup, fast hold (ns)
+     - 0.157, 0.111
+     - 0.157, 0.111
+
+The 30 nets that still change all lie among the new cells in the north of the
+spine (x 890 to 1240 um, y 1690 to 1790 um), on Metal2 to Metal4, where the
+router moved them for pin access. None is a clock net. The places where metal
+lies inside a tree's rule spacing rose by 36 over release 1.0, because new
+signal wires now pass held tree wires at the default spacing (61 places told by
+the router). These are no DRC violations, and ``check_drc`` finds none.
+
+What was run
+------------
+
+Run 23 is ``make views-1.1`` (the ECO stage, its GDS and equivalence, then the
+views) with 4 threads, ``make views-commit-1.1``, ``signoff run
+signoff/dseq_1_1.toml --only frozen,equiv,rebuilt`` and one own check,
+``make antenna-check`` on the ECO's build::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 150 s
+    PASS  frozen       7 of 7 items passed, 304 s
+    check_pin_antenna: 226 signal ports, 0 faults
+
+The frozen figures are 148 cells added, 119 removed, none resized or moved,
+and 408 nets rerouted, of which 377 are new, removed or have changed pins. The
+ECO stage took 137 s at a peak of 3.2 GB, and ``make views-1.1`` 8 minutes at
+3.2 GB. The full sign-off, the density and DRC checks and the other own checks
+were not run on release 1.1.
