@@ -5,10 +5,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
 export BUILD_DIR := build/dseq
 
+# the final layout that the views and the own checks read. a release made as an ECO passes its own folder
+# and database to a recursive make (views-1.1, own-checks-1.1).
+FINAL_DIR ?= $(BUILD_DIR)
+FINAL_DB ?= 14_metal_fill
+
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
-.PHONY: all synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
+.PHONY: all eco-1.1 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
+	equiv-1.1 views-1.1 views-commit-1.1 own-checks-1.1 density-signoff-1.1 signoff-1.1 release-1.1 \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
 	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff extra-rules clean FORCE
 .SECONDEXPANSION:
@@ -31,16 +37,17 @@ congestion-picture: $(BUILD_DIR)/congestion.png
 
 # content stamps
 # a stamp holds a hash of a step's inputs and is rewritten only when that hash changes, so a step is
-# redone when the content of its inputs changes, whatever their dates
-$(BUILD_DIR)/stamps/%.sha256: $$(inputs_$$*) FORCE
+# redone when the content of its inputs changes, whatever their dates. values_NAME holds settings that
+# reach a step from make alone, such as macros of the RTL, and is hashed with the files.
+%.sha256: $$(inputs_$$(notdir $$*)) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(inputs_$*) | sha256sum > $@.new
+	@{ sha256sum $(inputs_$(notdir $*)); $(if $(values_$(notdir $*)),echo '$(values_$(notdir $*))';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# run a step with its log, and show the end of the log if it fails
-run = @mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports; \
+# run a step with its log, and show the end of the log if it fails: $(call run,COMMAND,NAME[,BUILD_FOLDER])
+run = @mkdir -p $(or $(3),$(BUILD_DIR))/logs $(or $(3),$(BUILD_DIR))/reports; \
 	start=$$(date +%s); \
-	$(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/logs/$(2).log; exit 1; }; \
+	$(1) > $(or $(3),$(BUILD_DIR))/logs/$(2).log 2>&1 || { tail -30 $(or $(3),$(BUILD_DIR))/logs/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 
 # SRAM timing views
@@ -53,10 +60,14 @@ $(BUILD_DIR)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 # synthesis
+# the layout is release 1.0's, whose RTL is selected by DSEQ_RELEASE_1_0. later releases are ECOs on its
+# final database (eco-1.1 below).
+RELEASE_DEFINES := DSEQ_RELEASE_1_0
 inputs_synth = $(RTL) $(SRAM_LIBS) tools/synth.tcl flow/settings.tcl constraints/func.sdc
+values_synth = defines $(RELEASE_DEFINES)
 $(BUILD_DIR)/synth/synth.v: $(BUILD_DIR)/stamps/synth.sha256
 	@mkdir -p $(BUILD_DIR)/synth
-	$(call run,$(call synthesize,$(BUILD_DIR)/synth,$(RTL)),synth)
+	$(call run,$(call synthesize,$(BUILD_DIR)/synth,$(RTL),$(RELEASE_DEFINES)),synth)
 
 # layout through detailed placement, one database a stage
 inputs_1_floorplan = $(BUILD_DIR)/synth/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
@@ -153,7 +164,7 @@ $(BUILD_DIR)/congestion.png: $(BUILD_DIR)/stamps/congestion_picture.sha256
 		--congestion $(BUILD_DIR)/reports/congestion.rpt --width 1000,congestion_picture)
 
 # stamps that only pattern rules reach are intermediate files to make, which would delete them after the run
-.PRECIOUS: $(BUILD_DIR)/stamps/%.sha256
+.PRECIOUS: %.sha256
 
 # equivalence with the RTL
 # layout netlists are proved in functional mode, with scan_en held low
@@ -161,8 +172,9 @@ equiv: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/14_metal_fill/pass
 equiv-place: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/8_place/pass
 
 inputs_equiv_synth = $(BUILD_DIR)/synth/synth.v $(RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
+values_equiv_synth = $(values_synth)
 $(BUILD_DIR)/equiv/synth/pass: $(BUILD_DIR)/stamps/equiv_synth.sha256
-	$(call run,$(call prove_equal,synth,$(BUILD_DIR)/synth/synth.v,$(BUILD_DIR)/equiv/synth,$(RTL)),equiv_synth)
+	$(call run,$(call prove_equal,synth,$(BUILD_DIR)/synth/synth.v,$(BUILD_DIR)/equiv/synth,$(RTL),$(RELEASE_DEFINES)),equiv_synth)
 
 # a layout netlist is proved against the synthesized netlist once that has passed against the RTL
 inputs_equiv_layout = $(BUILD_DIR)/synth/synth.v scripts/equiv.tcl flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
@@ -173,54 +185,121 @@ $(BUILD_DIR)/equiv/%/pass: $(BUILD_DIR)/stamps/equiv_%.sha256 $(BUILD_DIR)/equiv
 		$(call layout_stage,scripts/equiv.tcl),equiv_$*_netlist)
 	$(call run,$(call prove_equal,layout,$(BUILD_DIR)/equiv/$*.v,$(BUILD_DIR)/equiv/$*,$(BUILD_DIR)/synth/synth.v),equiv_$*)
 
+# release 1.1
+# an ECO on release 1.0's final database: the changed registers' fan-in cones are copied from release
+# 1.1's netlist into it, the logic that they leave dead is removed, and the new cells are placed, routed
+# and filled with every other cell in place
+ECO_DIR := build/dseq_1_1
+ECO_PREFIX := eco_1_1_
+ECO_DEFINES :=
+
+eco-1.1: $(ECO_DIR)/final.gds $(ECO_DIR)/equiv/synth/pass $(ECO_DIR)/equiv/eco/pass
+
+inputs_eco_synth = $(inputs_synth)
+values_eco_synth = defines $(ECO_DEFINES)
+$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/stamps/eco_synth.sha256
+	@mkdir -p $(ECO_DIR)/synth
+	$(call run,$(call synthesize,$(ECO_DIR)/synth,$(RTL),$(ECO_DEFINES)),synth,$(ECO_DIR))
+
+inputs_eco_equiv_synth = $(ECO_DIR)/synth/synth.v $(RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
+values_eco_equiv_synth = $(values_eco_synth)
+$(ECO_DIR)/equiv/synth/pass: $(ECO_DIR)/stamps/eco_equiv_synth.sha256
+	$(call run,$(call prove_equal,synth,$(ECO_DIR)/synth/synth.v,$(ECO_DIR)/equiv/synth,$(RTL),$(ECO_DEFINES)),equiv_synth,$(ECO_DIR))
+
+# the registers whose next state differs between the two releases' netlists
+inputs_eco_changed = $(BUILD_DIR)/synth/synth.v $(ECO_DIR)/synth/synth.v flow/settings.tcl $(SRAM_LIBS) \
+	$(equivalence_files)
+$(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/stamps/eco_changed.sha256
+	$(call run,$(call changed_registers,$(BUILD_DIR)/synth/synth.v,$(ECO_DIR)/synth/synth.v,$(ECO_DIR)/changed,$@),changed,$(ECO_DIR))
+
+inputs_eco_patch = $(ECO_DIR)/synth/synth.v $(ECO_DIR)/changed_registers.txt scripts/cone_copy.py $(SRAM_LIBS)
+$(ECO_DIR)/patch.txt: $(ECO_DIR)/stamps/eco_patch.sha256
+	$(call run,python3 scripts/cone_copy.py --netlist $(ECO_DIR)/synth/synth.v --registers $(ECO_DIR)/changed_registers.txt \
+		--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_LIBS)) \
+		--prefix $(ECO_PREFIX) --out $@,patch,$(ECO_DIR))
+
+inputs_eco_layout = $(BUILD_DIR)/14_metal_fill.odb $(ECO_DIR)/patch.txt flow/eco_1_1.tcl flow/parasitics.tcl \
+	flow/fill_rules.json $(LAYOUT_COMMON)
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_layout.sha256
+	$(call run,ECO_DIR=$(ECO_DIR) ECO_PREFIX=$(ECO_PREFIX) ECO_PATCH=$(ECO_DIR)/patch.txt \
+		$(call layout_stage,flow/eco_1_1.tcl),eco,$(ECO_DIR))
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/eco.odb
+	@test -f $@
+
+inputs_eco_gds = $(ECO_DIR)/final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/eco_gds.sha256
+	$(call run,$(call merge_gds,flow/gds.py,-rd def_file=$(ECO_DIR)/final.def -rd out_file=$@ \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
+		-rd top=dseq),gds,$(ECO_DIR))
+
+# the ECO's netlist against release 1.1's synthesized netlist
+inputs_eco_equiv_layout = $(ECO_DIR)/eco.odb $(ECO_DIR)/synth/synth.v scripts/equiv.tcl flow/settings.tcl \
+	$(SRAM_LIBS) $(equivalence_files)
+$(ECO_DIR)/equiv/eco/pass: $(ECO_DIR)/stamps/eco_equiv_layout.sha256 $(ECO_DIR)/equiv/synth/pass
+	$(call run,EQUIV_DATABASE=$(ECO_DIR)/eco.odb EQUIV_NETLIST=$(ECO_DIR)/equiv/eco.v \
+		$(call layout_stage,scripts/equiv.tcl),equiv_eco_netlist,$(ECO_DIR))
+	$(call run,$(call prove_equal,layout,$(ECO_DIR)/equiv/eco.v,$(ECO_DIR)/equiv/eco,$(ECO_DIR)/synth/synth.v),equiv_eco,$(ECO_DIR))
+
 # hand-off views, from the signed-off database
-views_dir := $(BUILD_DIR)/views/14_metal_fill
-views_session = VIEWS_DATABASE=$(BUILD_DIR)/14_metal_fill.odb VIEWS_DIR=$(views_dir)
+views_dir := $(FINAL_DIR)/views/$(FINAL_DB)
+views_session = VIEWS_DATABASE=$(FINAL_DIR)/$(FINAL_DB).odb VIEWS_DIR=$(views_dir)
 views_written = $(addprefix $(views_dir)/,dseq.gds dseq.lef dseq.v dseq_physical.v dseq_slow.spef dseq_fast.spef \
 	dseq_func.sdc dseq_shift.sdc dseq_slow.lib dseq_fast.lib)
 views: $(views_written) $(views_dir)/read_back.pass
 
-inputs_views_14_metal_fill = $(BUILD_DIR)/14_metal_fill.odb scripts/views.tcl scripts/pin_antenna.tcl \
+inputs_views_$(FINAL_DB) = $(FINAL_DIR)/$(FINAL_DB).odb scripts/views.tcl scripts/pin_antenna.tcl \
 	flow/parasitics.tcl constraints/shift.sdc $(LAYOUT_COMMON)
-$(views_dir)/dseq.lef: $(BUILD_DIR)/stamps/views_14_metal_fill.sha256
-	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_14_metal_fill)
+$(views_dir)/dseq.lef: $(FINAL_DIR)/stamps/views_$(FINAL_DB).sha256
+	$(call run,$(views_session) $(call layout_stage,scripts/views.tcl),views_$(FINAL_DB),$(FINAL_DIR))
 
 $(addprefix $(views_dir)/,dseq.v dseq_physical.v dseq_slow.spef dseq_fast.spef dseq_func.sdc dseq_shift.sdc): \
 		$(views_dir)/dseq.lef
 	@test -f $@
 
 # one session a corner
-inputs_views_14_metal_fill_slow = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_slow.spef scripts/views_corner.tcl \
+inputs_views_$(FINAL_DB)_slow = $(FINAL_DIR)/$(FINAL_DB).odb $(views_dir)/dseq_slow.spef scripts/views_corner.tcl \
 	$(LAYOUT_COMMON)
-inputs_views_14_metal_fill_fast = $(BUILD_DIR)/14_metal_fill.odb $(views_dir)/dseq_fast.spef scripts/views_corner.tcl \
+inputs_views_$(FINAL_DB)_fast = $(FINAL_DIR)/$(FINAL_DB).odb $(views_dir)/dseq_fast.spef scripts/views_corner.tcl \
 	$(LAYOUT_COMMON)
-$(views_dir)/dseq_%.lib: $(BUILD_DIR)/stamps/views_14_metal_fill_%.sha256
-	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_14_metal_fill_$*)
+$(views_dir)/dseq_%.lib: $(FINAL_DIR)/stamps/views_$(FINAL_DB)_%.sha256
+	$(call run,$(views_session) VIEWS_CORNER=$* $(call layout_stage,scripts/views_corner.tcl),views_$(FINAL_DB)_$*,$(FINAL_DIR))
 
-$(views_dir)/dseq.gds: $(BUILD_DIR)/final.gds
+$(views_dir)/dseq.gds: $(FINAL_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # each view read once by the tool that an integrator reads it with
-inputs_views_read_back = $(views_written) $(BUILD_DIR)/final.def scripts/views_read_back.sh \
+inputs_views_read_back = $(views_written) $(FINAL_DIR)/final.def scripts/views_read_back.sh \
 	$(wildcard scripts/read_back_*) flow/settings.tcl $(SRAM_LIBS)
-$(views_dir)/read_back.pass: $(BUILD_DIR)/stamps/views_read_back.sha256
+$(views_dir)/read_back.pass: $(FINAL_DIR)/stamps/views_read_back.sha256
 	@rm -f $@
-	$(call run,scripts/views_read_back.sh --def $(BUILD_DIR)/final.def $(views_dir),views_read_back)
+	$(call run,scripts/views_read_back.sh --def $(FINAL_DIR)/final.def $(views_dir),views_read_back,$(FINAL_DIR))
 	@touch $@
 
 # the release's LEF and Liberty models, committed in views/
 views-commit: $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib read_back.pass)
 	cp $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) views/
 
+# release 1.1's views, from the ECO's final database. its LEF is committed beside the models only where it
+# differs from release 1.0's.
+eco_views_dir := $(ECO_DIR)/views/eco
+views-1.1: eco-1.1
+	$(MAKE) views FINAL_DIR=$(ECO_DIR) FINAL_DB=eco
+
+views-commit-1.1: views-1.1
+	mkdir -p views/release-1.1
+	cp $(addprefix $(eco_views_dir)/,dseq_slow.lib dseq_fast.lib) views/release-1.1/
+	cmp -s $(eco_views_dir)/dseq.lef views/dseq.lef || cp $(eco_views_dir)/dseq.lef views/release-1.1/
+
 # density of the final GDS over the die and over 800 um windows, a report beside sign-off's density rules
 PYTHON_EXE ?= python3
-density-report: $(BUILD_DIR)/final.gds
-	$(PYTHON_EXE) scripts/density_report.py $(BUILD_DIR)/final.gds
+density-report: $(FINAL_DIR)/final.gds
+	$(PYTHON_EXE) scripts/density_report.py $(FINAL_DIR)/final.gds
 
 # antenna data of the LEF pins against the layout and the kit's cell LEF
-antenna-check: $(views_dir)/dseq.lef $(BUILD_DIR)/final.def
-	python3 scripts/check_pin_antenna.py --lef $(views_dir)/dseq.lef --def $(BUILD_DIR)/final.def \
+antenna-check: $(views_dir)/dseq.lef $(FINAL_DIR)/final.def
+	python3 scripts/check_pin_antenna.py --lef $(views_dir)/dseq.lef --def $(FINAL_DIR)/final.def \
 		--show fec_ready --show fec_valid $(GDS_LEFS)
 
 # checks
@@ -231,14 +310,14 @@ check: $(BUILD_DIR)/place.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) flow/settings.tcl
 
 # the reset tree's double spacing, kept by the router
-ndr-spacing: $(BUILD_DIR)/final.def
-	python3 scripts/ndr_spacing.py $(BUILD_DIR)/final.def reset_tree --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ndr-spacing: $(FINAL_DIR)/final.def
+	python3 scripts/ndr_spacing.py $(FINAL_DIR)/final.def reset_tree --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 flow-check: $(BUILD_DIR)/14_metal_fill.odb
 	scripts/flow_check.sh $(BUILD_DIR)/14_metal_fill.odb
 
 # simulation and the project's own checks
-CHECKS_DIR := $(BUILD_DIR)/checks
+CHECKS_DIR := $(FINAL_DIR)/checks
 model-test:
 	python3 model/test_model.py
 
@@ -258,23 +337,25 @@ reset-x:
 	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
 
 # the routed parasitics of the final database, the nominal extraction standing in at the typical corner
-insertion-delay: $(BUILD_DIR)/14_metal_fill.odb
-	ln -sf final.spef $(BUILD_DIR)/final_typ.spef
-	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay --spef $(BUILD_DIR)/final_CORNER.spef \
-		$(BUILD_DIR)/14_metal_fill.odb
+insertion-delay: $(FINAL_DIR)/$(FINAL_DB).odb
+	ln -sf final.spef $(FINAL_DIR)/final_typ.spef
+	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay --spef $(FINAL_DIR)/final_CORNER.spef \
+		$(FINAL_DIR)/$(FINAL_DB).odb
 
-scan-shift: $(BUILD_DIR)/14_metal_fill.odb
-	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift $(BUILD_DIR)/14_metal_fill.odb
+# the chains are stitched in release 1.0's build, and an ECO keeps them
+scan-shift: $(FINAL_DIR)/$(FINAL_DB).odb
+	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift --chains $(BUILD_DIR)/reports/scan_chains.txt \
+		$(FINAL_DIR)/$(FINAL_DB).odb
 
 # the macro from its LEF and Liberty models between stand-ins of its neighbours, against the flat reading
 # of the routed layout. the neighbours' registers are clocked at the mean arrival of the macro's, from the
 # insertion delay check (dseq integration notes, section Clocks); INTEGRATION_CLOCK=pins clocks them at the
 # macro's clock pins instead.
 INTEGRATION_CLOCK ?= mean
-integration_inputs = $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) $(BUILD_DIR)/final.def
+integration_inputs = $(addprefix $(views_dir)/,dseq.lef dseq_slow.lib dseq_fast.lib) $(FINAL_DIR)/final.def
 integration-check: $(integration_inputs) insertion-delay
-	scripts/integration_check.sh --work $(CHECKS_DIR)/integration --views $(views_dir) --clock $(INTEGRATION_CLOCK) \
-		--latency $(CHECKS_DIR)/insertion_delay
+	scripts/integration_check.sh --work $(CHECKS_DIR)/integration --views $(views_dir) --def $(FINAL_DIR)/final.def \
+		--spef $(FINAL_DIR)/final_CORNER.spef --clock $(INTEGRATION_CLOCK) --latency $(CHECKS_DIR)/insertion_delay
 
 own-checks: reset-x insertion-delay scan-shift integration-check sim-lanes4 sum-wrap lanes-refused check antenna-check \
 	ndr-spacing
@@ -341,5 +422,24 @@ extra-rules: $(BUILD_DIR)/final.gds
 	grep -q '^extra_rules = true$$' build/signoff/dseq_extra.toml
 	signoff run build/signoff/dseq_extra.toml --only drc -j $(THREADS) --out build/signoff/dseq_extra
 
+# release 1.1, judged as release 1.0 is, on the ECO's build
+equiv-1.1: $(ECO_DIR)/equiv/synth/pass $(ECO_DIR)/equiv/eco/pass
+
+own-checks-1.1:
+	$(MAKE) own-checks FINAL_DIR=$(ECO_DIR) FINAL_DB=eco
+
+signoff-1.1: eco-1.1 views-1.1 equiv-1.1
+	signoff run signoff/dseq_1_1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_1
+	$(MAKE) density-signoff-1.1
+	$(MAKE) own-checks-1.1
+
+release-1.1: eco-1.1 views-1.1 equiv-1.1
+	signoff run signoff/dseq_1_1.toml --release $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_1.release
+	$(MAKE) density-signoff-1.1
+	$(MAKE) own-checks-1.1
+
+density-signoff-1.1: $(ECO_DIR)/final.gds
+	signoff run signoff/dseq_1_1_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_1_1_density
+
 clean:
-	rm -rf $(BUILD_DIR) build/signoff
+	rm -rf $(BUILD_DIR) $(ECO_DIR) build/signoff
