@@ -430,13 +430,11 @@ own-checks-1.1:
 
 signoff-1.1: eco-1.1 views-1.1 equiv-1.1
 	signoff run signoff/dseq_1_1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_1
-	$(MAKE) density-signoff-1.1
-	$(MAKE) own-checks-1.1
+	$(MAKE) -j 2 density-signoff-1.1 own-checks-1.1
 
 release-1.1: eco-1.1 views-1.1 equiv-1.1
 	signoff run signoff/dseq_1_1.toml --release $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_1.release
-	$(MAKE) density-signoff-1.1
-	$(MAKE) own-checks-1.1
+	$(MAKE) -j 2 density-signoff-1.1 own-checks-1.1
 
 density-signoff-1.1: $(ECO_DIR)/final.gds
 	signoff run signoff/dseq_1_1_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_1_1_density
