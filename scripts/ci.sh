@@ -25,8 +25,8 @@ step() {
 
 # function
 step model make model-test
-step function signoff run signoff/dseq.toml --only lock,design,bench,coverage,mutants -j $threads \
-    --out build/signoff/dseq.function
+step function signoff run signoff/dseq_1_1.toml --only lock,design,bench,coverage,mutants -j $threads \
+    --out build/signoff/dseq_1_1.function
 step lanes4 make sim-lanes4
 step sum-wrap make sum-wrap
 step lanes-refused make lanes-refused
