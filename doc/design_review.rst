@@ -4,7 +4,7 @@ dseq design review
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked step by step. A second reading of
 the plan added two cases (S1 and S2), and the sign-off runs of the layout
-added five (L1 to L5). Each row gives the failing case, its
+added six (L1 to L6). Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=NAME``). Where the covering
 test is not yet run or not yet passing, the status column says so, and
@@ -224,3 +224,22 @@ signoff/pending lists it.
      - make signoff (run 22) and make release (run 23) from a clean
        checkout of 3917f01
      - passes: SIGNOFF PASS in both; the density run finds TM2.c alone
+   * - L6
+     - Release 1.0 resets CHAN_CFG to mu_ff 10, mu_fb 12, kp 4, ki 12.
+       Software that enables a channel and later sets only the mode bit for
+       decision-directed mode gets no lock: in the bench run
+       test=acquire_from_reset on release 1.0's RTL and netlist, channel 0
+       does not acquire (error power 52,640 to 61,539, 87 to 116 decision
+       errors).
+     - serious
+     - Release 1.1 resets CHAN_CFG to the model's constant-modulus
+       acquisition setting (mu_ff 6, mu_fb 7, kp 3, ki 12), made as an ECO
+       on release 1.0's final database (make eco-1.1). Release 1.0's value
+       stays under DSEQ_RELEASE_1_0, so that release still builds.
+     - bench run test=acquire_from_reset; make eco-1.1 with the frozen,
+       equiv and rebuilt checks (run 27); sign-off's function checks of
+       release 1.1 (run 28)
+     - passes on release 1.1's RTL and netlist (error power 409 to 458, no
+       decision error); fails on release 1.0's, listed in signoff/pending
+       under dseq; the full sign-off of release 1.1 is open (README,
+       Release 1.1)

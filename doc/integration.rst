@@ -384,3 +384,27 @@ Eight scan chains run from scan_in[i] to scan_out[i] on clk, with one lockup
 latch where a chain passes from axi_clk to clk. Shift runs at 25 MHz (40 ns)
 with scan_mode = 1 and scan_en = 1. The SRAMs are not on the chains, and
 their BIST ports are tied off inside.
+
+Release 1.1
+-----------
+
+Release 1.1 changes CHAN_CFG's reset value to the constant-modulus
+acquisition setting (dseq specification, section Acquisition; dseq interface
+description, register table), by an ECO on release 1.0's final database. For
+the chip:
+
+* Ports, pins, pin order, outline, clock tree and the placement of every
+  release 1.0 cell are unchanged; 148 cells are added and 119 removed in the
+  north of the spine (frozen check, run 27).
+* The LEF (views/release-1.1/) differs from release 1.0's only in the
+  antenna data of rst_n and scan_mode, whose nets now also reach a gate of
+  the ECO at the north edge of the spine. The chip's antenna check reads the
+  new values.
+* The slow and fast Liberty models are renewed in views/release-1.1/, each
+  written in a session of its own; routed slack is unchanged (slow setup
+  0.157 ns, fast hold 0.111 ns at the flow's reading, run 27).
+* Software that relied on release 1.0's reset value of CHAN_CFG sees the new
+  value on reads after reset.
+
+Release 1.1 is not signed off yet: its full sign-off run is open (README,
+Release 1.1).

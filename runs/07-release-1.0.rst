@@ -6,12 +6,13 @@ rule (TM2.c), and run 21, the release run on it, failed on that rule alone.
 The rule is the chip's: the block's supply pins are its TopMetal1 straps, and
 the chip draws its grid and fill over the block on TopMetal2. The fault lay
 in the release configuration, which asked sign-off for the kit's density
-deck, a deck that holds the chip's rules. This record covers runs 22 to 24:
+deck, a deck that holds the chip's rules. This record covers runs 22 to 25:
 
 * run 22, ``make signoff`` from a clean checkout of 3917f01 in the
   workspace, beginning with an empty build;
 * run 23, ``make release`` on run 22's build;
-* run 24, ``make extra-rules`` on the same build, alone on the machine.
+* run 24, ``make extra-rules`` on the same build, alone on the machine;
+* run 25, ``make extra-rules`` again from a clean checkout, stopped.
 
 Density judged as a block
 -------------------------
@@ -118,6 +119,13 @@ at 09:33 UTC, after run 23 had ended. The machine was shut down before
 10:02 UTC, at most 29 minutes into the run, and its log, its memory samples
 and its build folder were lost with the machine, so how far it got and what
 memory it took are not known. It gave no verdict.
+
+Run 25 began the same target from a clean checkout of 757353f (whose layout
+is 3917f01's), beginning with an empty build, at 14:15 UTC, alone on the
+machine. The flow rebuilt the layout in about three minutes, and the drc
+check had begun to export the layout when the run was stopped at 14:20 UTC,
+before any rule deck ran, to give the machine to release 1.1's run (run 28),
+which could not wait for a run of several hours.
 
 The kit's extra rules have therefore still not been run to the end on a
 filled layout; they passed on run 10's GDS, before the fill, and they stay

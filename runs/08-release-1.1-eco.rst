@@ -92,3 +92,29 @@ and 408 nets rerouted, of which 377 are new, removed or have changed pins. The
 ECO stage took 137 s at a peak of 3.2 GB, and ``make views-1.1`` 8 minutes at
 3.2 GB. The full sign-off, the density and DRC checks and the other own checks
 were not run on release 1.1.
+
+Run 28
+------
+
+Run 28 is ``make release-1.1`` from a clean checkout of 1b81720, beginning
+with an empty build, at 8 threads. Its first call, with
+``SIGNOFF_FLAGS=--record``, built release 1.0's layout, the ECO and the views
+and then stopped, since sign-off writes the record only in a run of its own::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+In that build, release 1.0's final DEF is byte-equal to the release's
+(sha256 3bd59219f7b5612d), and release 1.1's LEF and both Liberty models are
+byte-equal to the committed ones in views/release-1.1/. ``make release-1.1``
+was then called again on the same build at 15:29 UTC; its sign-off run had
+not ended when this record was written, and its verdict is not recorded here.
+
+On the same commit, ``signoff run signoff/dseq_1_1.toml --only
+lock,design,bench,coverage,mutants -j 4`` passed (SIGNOFF PARTIAL, as for
+any run of some checks)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 39 s
+    PASS  coverage     3 of 3 items passed, 40 s
+    PASS  mutants      2 of 2 items passed, 178 s

@@ -245,6 +245,17 @@ did not reach the stage that gives the figure.
      - -
      - -
      - `Release 1.0 <07-release-1.0.rst>`_
+   * - 25
+     - 757353f
+     - make extra-rules from a clean checkout, alone; stopped at 14:20 UTC,
+       before any rule deck ran, to give the machine to run 28
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 1.0 <07-release-1.0.rst>`_
    * - 26
      - 7175636
      - make eco-1.1 on run 19's build (release 1.1); frozen passes with
@@ -266,5 +277,17 @@ did not reach the stage that gives the figure.
      - +0.111
      - 0
      - 0
+     - -
+     - `Release 1.1's ECO route <08-release-1.1-eco.rst>`_
+   * - 28
+     - 1b81720
+     - make release-1.1 from a clean checkout (release 1.1): release 1.0's
+       DEF equal to the release's, views equal to the committed ones;
+       sign-off verdict not recorded at this commit
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
      - `Release 1.1's ECO route <08-release-1.1-eco.rst>`_
