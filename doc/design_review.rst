@@ -241,5 +241,6 @@ signoff/pending lists it.
        release 1.1 (run 28)
      - passes on release 1.1's RTL and netlist (error power 409 to 458, no
        decision error); fails on release 1.0's, listed in signoff/pending
-       under dseq; the full sign-off of release 1.1 is open (README,
-       Release 1.1)
+       under dseq; release 1.1's release run (run 28) gave SIGNOFF FAIL
+       on electrical (rst_n reaches the ECO's gate unbuffered) and record,
+       so the row stays open (README, Release 1.1)

@@ -406,5 +406,6 @@ the chip:
 * Software that relied on release 1.0's reset value of CHAN_CFG sees the new
   value on reads after reset.
 
-Release 1.1 is not signed off yet: its full sign-off run is open (README,
-Release 1.1).
+Release 1.1 is not signed off: its release run (run 28) failed on the
+unbuffered rst_n branch to the ECO's gate and on a missing record row
+(README, Release 1.1). Use release 1.0's views until it is.

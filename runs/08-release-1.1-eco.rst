@@ -106,8 +106,31 @@ and then stopped, since sign-off writes the record only in a run of its own::
 In that build, release 1.0's final DEF is byte-equal to the release's
 (sha256 3bd59219f7b5612d), and release 1.1's LEF and both Liberty models are
 byte-equal to the committed ones in views/release-1.1/. ``make release-1.1``
-was then called again on the same build at 15:29 UTC; its sign-off run had
-not ended when this record was written, and its verdict is not recorded here.
+was then called again on the same build at 15:29 UTC. Its sign-off run gave
+SIGNOFF FAIL, with 30 checks passed and two failed, and make stopped there,
+so the density configuration and the own checks of release 1.1 did not run::
+
+    FAIL  electrical   18 of 19 items passed, 358 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+    PASS  frozen       7 of 7 items passed, 626 s
+            note: placement: frozen.except allows 119 changes
+    PASS  rtl          7 of 7 items passed, 893 s
+    PASS  drc          3 of 3 items passed, 1459 s
+    PASS  lvs          10 of 10 items passed, 1399 s
+    PASS  slack        39 of 39 items passed, 383 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dseq_1_1: run once with --record, and commit it
+    SIGNOFF FAIL dseq_1_1 (not signed off): 30 passed; failed: electrical, record; not applicable: levels, faults
+
+The first failure is the ECO's: scripts/cone_copy.py cuts the copied cones
+at the port rst_n itself, so the new gate hangs on the port net beside the
+port buffer, where release 1.0 reaches all its logic through that buffer.
+The fix is to join the new gate to the buffer's output net (and scan_mode's
+likewise, which the check did not flag, since a case-analysis input gets no
+port buffer), and to route that short branch in place of the long one. The
+second is a missing step: release 1.1 has no row in runs/signoff.csv, which
+``make signoff-1.1 SIGNOFF_FLAGS=--record`` writes, to be committed before
+the release run. Neither was done in this run.
 
 On the same commit, ``signoff run signoff/dseq_1_1.toml --only
 lock,design,bench,coverage,mutants -j 4`` passed (SIGNOFF PARTIAL, as for

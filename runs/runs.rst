@@ -283,7 +283,8 @@ did not reach the stage that gives the figure.
      - 1b81720
      - make release-1.1 from a clean checkout (release 1.1): release 1.0's
        DEF equal to the release's, views equal to the committed ones;
-       sign-off verdict not recorded at this commit
+       SIGNOFF FAIL, 30 passed: electrical (rst_n reaches the ECO's gate
+       with no port buffer) and record (no runs/signoff.csv row)
      - -
      - -
      - -
