@@ -95,6 +95,31 @@ dict for {name unused} $wanted {
     }
 }
 
+# an input port whose net feeds a single buffer is read behind that buffer, as release 1.0's own logic
+# reads it: a new cell on the port net itself would meet the port with no buffer between
+proc behind_port_buffer {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+        return $net
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            puts "eco: port net [$net getName] is read behind its buffer [$inst getName], net [[$iterm getNet] getName]"
+            return [$iterm getNet]
+        }
+    }
+    return $net
+}
+
 set nets [dict create]
 set added {}
 set touched [dict create]
@@ -105,7 +130,7 @@ foreach record $records {
         cut {
             lassign $record kind key type name pin
             if {$type eq "port"} {
-                set net [[$block findBTerm $name] getNet]
+                set net [behind_port_buffer [[$block findBTerm $name] getNet]]
             } else {
                 set iterm [[dict get $found $name] findITerm $pin]
                 set net [$iterm getNet]
