@@ -13,3 +13,17 @@ dseq,setup_slack_ns,0.234099
 dseq,synth_cells,125887
 dseq,timed_endpoints,81766
 dseq,wire_length_um,7.37186e+06
+dseq_1_1,bench_cycles_per_symbol,3
+dseq_1_1,cell_area_um2,2.29946e+06
+dseq_1_1,core_area_um2,4.45669e+06
+dseq_1_1,die_area_um2,4.54977e+06
+dseq_1_1,excepted_endpoints,1219
+dseq_1_1,exceptions,8
+dseq_1_1,hold_slack_ns,0.110192
+dseq_1_1,max_delays_ns,46.666
+dseq_1_1,period_ns,6.666
+dseq_1_1,power_mw,213.903
+dseq_1_1,setup_slack_ns,0.234098
+dseq_1_1,synth_cells,125841
+dseq_1_1,timed_endpoints,81767
+dseq_1_1,wire_length_um,7.39313e+06
