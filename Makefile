@@ -39,10 +39,13 @@ congestion-picture: $(BUILD_DIR)/congestion.png
 # a stamp holds a hash of a step's inputs and is rewritten only when that hash changes, so a step is
 # redone when the content of its inputs changes, whatever their dates. values_NAME holds settings that
 # reach a step from make alone, such as macros of the RTL, and is hashed with the files.
+# the new hash is written to a file of the make process's own, since a recursive make (own-checks-1.1)
+# may hash the same stamp beside its parent
 %.sha256: $$(inputs_$$(notdir $$*)) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(inputs_$(notdir $*)); $(if $(values_$(notdir $*)),echo '$(values_$(notdir $*))';) } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(inputs_$(notdir $*)); $(if $(values_$(notdir $*)),echo '$(values_$(notdir $*))';) } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # run a step with its log, and show the end of the log if it fails: $(call run,COMMAND,NAME[,BUILD_FOLDER])
 run = @mkdir -p $(or $(3),$(BUILD_DIR))/logs $(or $(3),$(BUILD_DIR))/reports; \
