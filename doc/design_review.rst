@@ -236,11 +236,10 @@ signoff/pending lists it.
        acquisition setting (mu_ff 6, mu_fb 7, kp 3, ki 12), made as an ECO
        on release 1.0's final database (make eco-1.1). Release 1.0's value
        stays under DSEQ_RELEASE_1_0, so that release still builds.
-     - bench run test=acquire_from_reset; make eco-1.1 with the frozen,
-       equiv and rebuilt checks (run 27); sign-off's function checks of
-       release 1.1 (run 28)
+     - bench run test=acquire_from_reset; make release-1.1 from a clean
+       checkout of 938353b (run 30), after run 28 failed on rst_n reaching
+       the ECO's gate with no port buffer and on a missing record row
      - passes on release 1.1's RTL and netlist (error power 409 to 458, no
-       decision error); fails on release 1.0's, listed in signoff/pending
-       under dseq; release 1.1's release run (run 28) gave SIGNOFF FAIL
-       on electrical (rst_n reaches the ECO's gate unbuffered) and record,
-       so the row stays open (README, Release 1.1)
+       decision error), and release 1.1 gives SIGNOFF PASS with the release
+       bars (run 30); fails on release 1.0's, listed in signoff/pending
+       under dseq, since release 1.0 keeps its value

@@ -390,22 +390,23 @@ Release 1.1
 
 Release 1.1 changes CHAN_CFG's reset value to the constant-modulus
 acquisition setting (dseq specification, section Acquisition; dseq interface
-description, register table), by an ECO on release 1.0's final database. For
-the chip:
+description, register table), by an ECO on release 1.0's final database. It
+is signed off: ``make release-1.1`` from a clean checkout gave SIGNOFF PASS
+with the release bars (run 30; README, Release 1.1). For the chip:
 
 * Ports, pins, pin order, outline, clock tree and the placement of every
   release 1.0 cell are unchanged; 148 cells are added and 119 removed in the
-  north of the spine (frozen check, run 27).
+  north of the spine (sign-off's frozen check, run 30).
 * The LEF (views/release-1.1/) differs from release 1.0's only in the
-  antenna data of rst_n and scan_mode, whose nets now also reach a gate of
-  the ECO at the north edge of the spine. The chip's antenna check reads the
-  new values.
+  antenna data of scan_mode, whose net now also reaches the ECO's reset
+  multiplexer at the north edge of the spine. rst_n's new branch starts
+  behind its port buffer, so its pin data is release 1.0's. The chip's
+  antenna check reads the new values.
 * The slow and fast Liberty models are renewed in views/release-1.1/, each
-  written in a session of its own; routed slack is unchanged (slow setup
-  0.157 ns, fast hold 0.111 ns at the flow's reading, run 27).
+  written in a session of its own. Sign-off's setup and hold slack are those
+  of release 1.0 (+0.234 ns and +0.110 ns); recovery inside the block falls
+  from +4.023 ns to +3.756 ns at the slow corner, and the neighbours' budgets
+  hold from the views alone (worst setup +0.233 ns at fec_ready, hold
+  +0.061 ns at the s_axi outputs, against +0.063 ns in release 1.0).
 * Software that relied on release 1.0's reset value of CHAN_CFG sees the new
   value on reads after reset.
-
-Release 1.1 is not signed off: its release run (run 28) failed on the
-unbuffered rst_n branch to the ECO's gate and on a missing record row
-(README, Release 1.1). Use release 1.0's views until it is.

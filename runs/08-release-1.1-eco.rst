@@ -141,3 +141,111 @@ any run of some checks)::
     PASS  bench        16 of 16 items passed, 39 s
     PASS  coverage     3 of 3 items passed, 40 s
     PASS  mutants      2 of 2 items passed, 178 s
+
+Runs 29 and 30
+--------------
+
+Run 28's first failure is mended in 9d1977f. The cone copy still cuts the
+copied cones at the ports, and the ECO stage now reads a port whose net feeds
+one buffer at that buffer's output, as release 1.0's own logic reads it. The
+new reset multiplexer ``eco_1_1_u_regs._0851_`` (at x 1229 um, y 1739 um)
+now hangs on ``net16416``, the output of rst_n's port buffer, beside the
+reset synchronizer's buffer ``rebuffer16415``; the port net keeps release
+1.0's wires. scan_mode feeds four gates directly in release 1.0, with no port
+buffer and no flag from sign-off's port-buffer item, and is read as before. The
+ECO's figures stay 148 cells added, 119 removed and 258 nets routed again,
+and the flow's routed slack is unchanged (slow setup 0.157 ns, fast hold
+0.111 ns, with the fill). ``signoff run signoff/dseq_1_1.toml --only
+electrical,frozen`` on the new ECO passed both, 19 of 19 and 7 of 7, with
+410 nets rerouted (run 27: 408). In the renewed views (9f814d4), rst_n's
+antenna data is release 1.0's again; scan_mode's differs from it as before.
+
+Run 29 is ``make signoff-1.1 SIGNOFF_FLAGS=--record`` at 9f814d4 on the
+workspace build, at 8 threads, in 43 minutes at a peak of 17.1 GB for one
+process. Sign-off gave SIGNOFF PASS with 31 checks passed and wrote release
+1.1's row of runs/signoff.csv (1f753a0); the density configuration found
+TM2.c alone, its listed row. The own checks stopped at their first step:
+the density run and a recursive make of the own checks hashed release 1.0's
+content stamps at once, and one moved the other's temporary file away::
+
+    mv: cannot stat 'build/dseq/stamps/9_clock_tree.sha256.new': No such file or directory
+
+938353b gives each make process a temporary file of its own. ``make
+own-checks-1.1`` on the same build then passed every own check.
+
+Run 30 is ``make release-1.1`` from a clean checkout of 938353b, beginning
+with an empty build, at 8 threads. The layout of release 1.0, the ECO, its
+equivalence and the views were built first in the same build by ``make
+views-1.1 equiv-1.1`` (7 min 50 s, peak 3.4 GB), and ``make release-1.1``
+then ran sign-off with ``--release``, the density configuration and the own
+checks. In that build, release 1.0's final DEF is byte-equal to the
+release's (sha256 3bd59219f7b5612d), release 1.1's final DEF is byte-equal
+to run 29's, and its LEF and both Liberty models are byte-equal to those
+committed in views/release-1.1/.
+
+Run 30's sign-off, with ``--release``, took 22 minutes, and the whole ``make
+release-1.1`` call 42 minutes at a peak of 18.1 GB for one process::
+
+    PASS  equiv        6 of 6 items passed, 245 s
+    PASS  electrical   19 of 19 items passed, 356 s
+    PASS  slack        39 of 39 items passed, 368 s
+    PASS  gatesim      24 of 24 items passed, 404 s
+    PASS  frozen       7 of 7 items passed, 558 s
+            note: placement: frozen.except allows 119 changes
+    PASS  rtl          7 of 7 items passed, 811 s
+            note: not a full proof: 4067 of 50876 compare points rest on 20000 random cycles (...)
+    PASS  lvs          10 of 10 items passed, 1254 s
+    PASS  drc          3 of 3 items passed, 1302 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dseq_1_1: 32 passed; not applicable: levels, faults
+
+The density configuration then found TM2.c alone, its listed row (``OPEN
+drc 3 of 4 items passed``), and every own check passed: four-state reset,
+LANES = 4, sum wrap, LANES refusal, the floorplan and routed-design checks,
+clock insertion delay, scan shift through the eight chains, the reset
+tree's spacing, LEF antenna data and the integration check.
+
+Before and after, at sign-off (release 1.0: run 22; release 1.1: run 30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, slow corner, func (ns)
+     - +0.234
+     - +0.234
+   * - hold slack, fast corner (ns)
+     - +0.110
+     - +0.110
+   * - recovery slack, slow corner, func (ns)
+     - +4.023
+     - +3.756 (rst_n to the first stage of the core reset synchronizer)
+   * - power on the workload, typical corner (mW)
+     - 213.9
+     - 213.9
+   * - cells after synthesis, sign-off's count
+     - 125,887
+     - 125,841
+   * - standard-cell area (million um2, as runs/signoff.csv holds it)
+     - 2.29925
+     - 2.29946
+   * - wire length (million um, as runs/signoff.csv holds it)
+     - 7.37186
+     - 7.39313
+   * - frozen check: cells added, removed, resized, moved
+     - -
+     - 148, 119, 0, 0
+   * - frozen check: nets rerouted
+     - -
+     - 410
+   * - flow's routed slack with the fill, slow setup and fast hold (ns)
+     - +0.157, +0.111
+     - +0.157, +0.111
+
+A comparison of each net between release 1.0's final DEF and run 30's finds
+148 new nets, 119 removed, 110 with changed pins and 32 with the same pins and
+new wires; rst_n's port net is not among them. Recovery falls by 0.27 ns
+because rst_n's port buffer now also drives the 1.7 mm branch to the ECO's
+reset multiplexer. Wire length grows by about 21,000 um (0.3%).

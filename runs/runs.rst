@@ -292,3 +292,29 @@ did not reach the stage that gives the figure.
      - -
      - -
      - `Release 1.1's ECO route <08-release-1.1-eco.rst>`_
+   * - 29
+     - 9f814d4
+     - make signoff-1.1 SIGNOFF_FLAGS=--record on the workspace build
+       (release 1.1, rst_n read behind its port buffer): SIGNOFF PASS, 31
+       passed, row written (1f753a0); density TM2.c alone; the own checks
+       stopped by a stamp race, then passed alone
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,326 (with SRAMs)
+     - `Release 1.1's ECO route <08-release-1.1-eco.rst>`_
+   * - 30
+     - 938353b
+     - make release-1.1 from a clean checkout (release 1.1): release 1.0's
+       DEF equal to the release's, views equal to the committed ones;
+       SIGNOFF PASS with the release bars, 32 passed, record 16 of 16;
+       density TM2.c alone; own checks pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,326 (with SRAMs)
+     - `Release 1.1's ECO route <08-release-1.1-eco.rst>`_
