@@ -364,16 +364,15 @@ the chip's wires, the reset and test ports, or the shift mode.
 Not signed off
 --------------
 
-* TopMetal2's global density (at least 25%) is the chip's to meet. Sign-off
-  judges it on the block and fails it, and it stands in the pending list
-  with a reason that starts with 'tool:' (section Fill).
+* TopMetal2's global density (at least 25%) is the chip's to meet. The
+  block's own density run finds it alone, and it stands in the pending list
+  as the chip's rule (section Fill).
 * Sign-off's extraction does not see the metal fill, so its slack figures
   describe the layout without fill. The flow's extraction counts the fill,
   and the hand-off timing models and SPEF include it.
-* The kit's extra DRC rules were not run to the end on this layout: a run
-  beside run 19's sign-off ended the main, density and well rules without a
-  marker but TM2.c and was stopped after 2 hours 18 minutes inside the extra
-  rules. They passed on run 10's GDS, before the fill.
+* The kit's extra DRC rules are left out of the release runs. They were
+  run to the end on release 1.0's filled GDS alone (run 31: 862 rules, no
+  marker); release 1.1's GDS has not been run through them.
 * The static drop rests on the assumed chip grid of section Power.
 * LVS takes the SRAMs as black boxes, compared at their pins.
 

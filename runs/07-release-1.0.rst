@@ -6,13 +6,15 @@ rule (TM2.c), and run 21, the release run on it, failed on that rule alone.
 The rule is the chip's: the block's supply pins are its TopMetal1 straps, and
 the chip draws its grid and fill over the block on TopMetal2. The fault lay
 in the release configuration, which asked sign-off for the kit's density
-deck, a deck that holds the chip's rules. This record covers runs 22 to 25:
+deck, a deck that holds the chip's rules. This record covers runs 22 to 25 and 31:
 
 * run 22, ``make signoff`` from a clean checkout of 3917f01 in the
   workspace, beginning with an empty build;
 * run 23, ``make release`` on run 22's build;
 * run 24, ``make extra-rules`` on the same build, alone on the machine;
-* run 25, ``make extra-rules`` again from a clean checkout, stopped.
+* run 25, ``make extra-rules`` again from a clean checkout, stopped;
+* run 31, ``make extra-rules`` on a rebuilt release 1.0 layout, alone, to
+  the end.
 
 Density judged as a block
 -------------------------
@@ -127,7 +129,24 @@ check had begun to export the layout when the run was stopped at 14:20 UTC,
 before any rule deck ran, to give the machine to release 1.1's run (run 28),
 which could not wait for a run of several hours.
 
-The kit's extra rules have therefore still not been run to the end on a
-filled layout; they passed on run 10's GDS, before the fill, and they stay
-under "Not checked, or weak" in the README.
+Run 31 is ``make extra-rules`` at 489024f on the workspace build, whose
+release 1.0 final DEF is byte-equal to the release's (sha256
+3bd59219f7b5612d), alone on the machine, from 18:58 to 19:59 UTC. The target
+streamed the GDS and ran sign-off's drc check of signoff/dseq.toml with
+``extra_rules = true``, at 8 threads. Sign-off split the extra rules into
+six decks beside its tiled, front, back and well decks, four of them
+running at a time when looked at; the longest, one extra deck, took 56 minutes and 6.2 GB. The whole run
+took 61 minutes 21 s; its largest process peaked at 7.5 GB, and the machine
+showed 17 GB in use at 15 minutes in::
+
+    PASS  drc          3 of 3 items passed, 3656 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL dseq_extra (not signed off): 1 passed; not run: ...
+
+The deck item reads ``ran 862 KLayout rules`` (590 without the extra rules),
+with no marker. Density is judged by the density run of ``make signoff``
+(run 22). The kit's extra rules have now run to the end on release 1.0's
+filled layout, and release 1.1's GDS, which differs from it near the ECO's
+cells, has not been run through them.
 

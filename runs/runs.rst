@@ -318,3 +318,15 @@ did not reach the stage that gives the figure.
      - 0
      - 2,905,326 (with SRAMs)
      - `Release 1.1's ECO route <08-release-1.1-eco.rst>`_
+   * - 31
+     - 489024f
+     - make extra-rules on the workspace build (release 1.0's final DEF),
+       alone: the drc check with the kit's extra rules ran 862 rules to the
+       end in 61 minutes, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `Release 1.0 <07-release-1.0.rst>`_
