@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
 .PHONY: all eco-1.1 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
-	equiv-1.1 views-1.1 views-commit-1.1 own-checks-1.1 density-signoff-1.1 signoff-1.1 release-1.1 \
+	equiv-1.1 views-1.1 views-commit-1.1 own-checks-1.1 density-signoff-1.1 extra-rules-1.1 signoff-1.1 release-1.1 \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
 	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff extra-rules clean FORCE
 .SECONDEXPANSION:
@@ -438,6 +438,13 @@ signoff-1.1: eco-1.1 views-1.1 equiv-1.1
 release-1.1: eco-1.1 views-1.1 equiv-1.1
 	signoff run signoff/dseq_1_1.toml --release $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_1.release
 	$(MAKE) -j 2 density-signoff-1.1 own-checks-1.1
+
+# the kit's extra DRC rules on release 1.1's GDS, alone on the machine, as extra-rules does for release 1.0
+extra-rules-1.1: $(ECO_DIR)/final.gds
+	@mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/dseq_1_1.toml > build/signoff/dseq_1_1_extra.toml
+	grep -q '^extra_rules = true$$' build/signoff/dseq_1_1_extra.toml
+	signoff run build/signoff/dseq_1_1_extra.toml --only drc -j $(THREADS) --out build/signoff/dseq_1_1_extra
 
 density-signoff-1.1: $(ECO_DIR)/final.gds
 	signoff run signoff/dseq_1_1_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_1_1_density
