@@ -371,8 +371,8 @@ Not signed off
   describe the layout without fill. The flow's extraction counts the fill,
   and the hand-off timing models and SPEF include it.
 * The kit's extra DRC rules are left out of the release runs. They were
-  run to the end on release 1.0's filled GDS alone (run 31: 862 rules, no
-  marker); release 1.1's GDS has not been run through them.
+  run to the end on each release's filled GDS, alone on the machine (runs
+  31 and 32: 862 rules, no marker).
 * The static drop rests on the assumed chip grid of section Power.
 * LVS takes the SRAMs as black boxes, compared at their pins.
 

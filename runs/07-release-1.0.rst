@@ -147,6 +147,6 @@ showed 17 GB in use at 15 minutes in::
 The deck item reads ``ran 862 KLayout rules`` (590 without the extra rules),
 with no marker. Density is judged by the density run of ``make signoff``
 (run 22). The kit's extra rules have now run to the end on release 1.0's
-filled layout, and release 1.1's GDS, which differs from it near the ECO's
-cells, has not been run through them.
+filled layout; run 32 ran them on release 1.1's GDS (Release 1.1's ECO
+route).
 

@@ -249,3 +249,20 @@ A comparison of each net between release 1.0's final DEF and run 30's finds
 new wires; rst_n's port net is not among them. Recovery falls by 0.27 ns
 because rst_n's port buffer now also drives the 1.7 mm branch to the ECO's
 reset multiplexer. Wire length grows by about 21,000 um (0.3%).
+
+Run 32
+------
+
+Run 32 is ``make extra-rules-1.1`` at 11e2e71 on the workspace build of run
+29, whose release 1.1 final DEF is byte-equal to run 30's, alone on the
+machine, from 20:19 to 21:25 UTC at 8 threads. It ran sign-off's drc check of
+signoff/dseq_1_1.toml with ``extra_rules = true`` on release 1.1's filled
+GDS, to the end, in 65 minutes 12 s, at a peak of 7.5 GB for its largest
+process::
+
+    PASS  drc          3 of 3 items passed, 3906 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck item reads ``ran 862 KLayout rules``, with no marker, as run 31 on
+release 1.0's GDS. Density is judged by the density run of run 30.

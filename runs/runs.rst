@@ -330,3 +330,15 @@ did not reach the stage that gives the figure.
      - 0
      - -
      - `Release 1.0 <07-release-1.0.rst>`_
+   * - 32
+     - 11e2e71
+     - make extra-rules-1.1 on run 29's build (release 1.1's final DEF),
+       alone: the drc check with the kit's extra rules ran 862 rules to the
+       end in 65 minutes, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `Release 1.1's ECO route <08-release-1.1-eco.rst>`_
