@@ -141,6 +141,14 @@ model, and ``make faults`` shows it failing on a LEF with one pin removed and
 on one with a wrong gate area. The metal areas are not computed again. The
 check only requires them on every pin whose net reaches a cell.
 
+Inside the block, both releases' filled GDS were read with a stricter
+reading of the kit's antenna rules, in which a gate counts as protected only
+by diffusion that is joined to it at or below each layer, so that a driver
+reached only over a higher metal does not protect it: no marker on either
+(runs 33 and 34; runs, Antenna probe). This probe is not part of
+sign-off or of ``make signoff``. The chip's own antenna run judges the nets
+that cross the block's edge.
+
 Fill
 ----
 

@@ -342,3 +342,25 @@ did not reach the stage that gives the figure.
      - 0
      - -
      - `Release 1.1's ECO route <08-release-1.1-eco.rst>`_
+   * - 33
+     - 4c73811
+     - antenna probe on the workspace build's release 1.1 GDS: the kit's
+       antenna deck read strictly (protection only where joined at or below
+       each layer), 31 minutes, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `Antenna probe <09-antenna-probe.rst>`_
+   * - 34
+     - 4c73811
+     - the same probe on release 1.0's GDS, 31 minutes, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `Antenna probe <09-antenna-probe.rst>`_
