@@ -409,11 +409,11 @@ signoff: all views equiv
 # the release bars: the same checks, with nothing left open
 release: all views equiv
 	signoff run signoff/dseq.toml --release $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq.release
-	$(MAKE) own-checks
+	$(MAKE) -j 2 density-signoff own-checks
 
 # the kit's density deck on the final layout, run by sign-off with its own configuration, since the
 # release configuration leaves the deck out for the chip's TopMetal2 rule (signoff/pending). make
-# signoff runs it, and make release, on the same layout, does not run it again.
+# signoff and make release run it.
 density-signoff: $(BUILD_DIR)/final.gds
 	signoff run signoff/dseq_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_density
 
