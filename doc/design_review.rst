@@ -242,4 +242,6 @@ signoff/pending lists it.
      - passes on release 1.1's RTL and netlist (error power 409 to 458, no
        decision error), and release 1.1 gives SIGNOFF PASS with the release
        bars (run 30); fails on release 1.0's, listed in signoff/pending
-       under dseq, since release 1.0 keeps its value
+       under dseq, since release 1.0 keeps its value, with the coverage and
+       mutant checks that need every run to pass (unlisted in run 35, listed
+       since; SIGNOFF OPEN in run 36)

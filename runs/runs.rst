@@ -364,3 +364,28 @@ did not reach the stage that gives the figure.
      - 0
      - -
      - `Antenna probe <09-antenna-probe.rst>`_
+   * - 35
+     - 6430518
+     - make release from a clean checkout (release 1.0 at the head): final
+       DEF byte-equal to the release's; SIGNOFF FAIL on
+       test=acquire_from_reset, listed, and on coverage and mutants, which
+       stop at it and were not listed
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Release 1.0 at the head <10-release-1.0-at-head.rst>`_
+   * - 36
+     - b64b400
+     - make signoff on run 35's build, the coverage and mutant rows listed:
+       SIGNOFF OPEN on the four listed rows alone, density TM2.c alone, own
+       checks pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Release 1.0 at the head <10-release-1.0-at-head.rst>`_
