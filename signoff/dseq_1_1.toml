@@ -11,7 +11,8 @@ def = "build/dseq_1_1/final.def"
 gds = "build/dseq_1_1/final.gds"
 
 # release 1.1's views, made by make views-1.1 and copied by make views-commit-1.1. the LEF differs from
-# release 1.0's only in the antenna data of rst_n and scan_mode, whose nets reach the ECO's new gate.
+# release 1.0's only in the antenna data of scan_mode, whose net reaches the ECO's new gate; rst_n's new
+# branch starts behind its port buffer.
 [[rebuilt]]
 committed = "views/release-1.1/dseq.lef"
 built = "build/dseq_1_1/views/eco/dseq.lef"
