@@ -376,7 +376,7 @@ did not reach the stage that gives the figure.
      - 0
      - 0
      - 2,905,121 (with SRAMs)
-     - `Release 1.0 at the head <10-release-1.0-at-head.rst>`_
+     - `The releases at the head <10-releases-at-head.rst>`_
    * - 36
      - b64b400
      - make signoff on run 35's build, the coverage and mutant rows listed:
@@ -388,4 +388,16 @@ did not reach the stage that gives the figure.
      - 0
      - 0
      - 2,905,121 (with SRAMs)
-     - `Release 1.0 at the head <10-release-1.0-at-head.rst>`_
+     - `The releases at the head <10-releases-at-head.rst>`_
+   * - 37
+     - ad73eea
+     - make release-1.1 on run 35's build: ECO final DEF byte-equal to run
+       30's; SIGNOFF PASS with the release bars, 32 passed, frozen 7 of 7;
+       density TM2.c alone; own checks pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,326 (with SRAMs)
+     - `The releases at the head <10-releases-at-head.rst>`_

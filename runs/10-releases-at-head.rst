@@ -1,12 +1,13 @@
-Release 1.0 at the head
-=======================
+The releases at the head
+========================
 
 Release 1.0 was signed off at 3917f01 (runs 22 and 23), before the bench run
 test=acquire_from_reset existed. Release 1.1 added that run, which fails on
 release 1.0's RTL and netlists by design (its CHAN_CFG reset value does not
 acquire), and signoff/dseq.toml, release 1.0's configuration, listed the
 run's bench and gatesim rows as open. Runs 35 and 36 rebuilt release 1.0 at
-the head from a clean checkout to see what its sign-off gives there.
+the head from a clean checkout to see what its sign-off gives there, and
+run 37 built and signed off release 1.1 on the same build.
 
 Run 35
 ------
@@ -62,3 +63,25 @@ process, and ended with exit 0.
 Release 1.0 thus rebuilds unchanged at the head, and its sign-off there is
 open on the one case that release 1.1 fixes and on the two checks that stop
 at it. Its release bars can only be met again at its own commit.
+
+Run 37
+------
+
+Run 37 is ``make release-1.1`` on run 35's build, in the same checkout
+brought to ad73eea, from 00:14 to 01:02 UTC at 8 threads. The ECO stage ran
+again on the rebuilt release 1.0 database (synthesis 8 s, the ECO 46 s, the
+GDS 16 s), and its final DEF is byte-equal to run 30's (sha256
+79e62fec31ee7a2d). The sign-off with the release bars passed::
+
+    PASS  frozen       7 of 7 items passed, 600 s
+            note: placement: frozen.except allows 119 changes
+    PASS  rtl          7 of 7 items passed, 847 s
+    PASS  drc          3 of 3 items passed, 1392 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dseq_1_1: 32 passed; not applicable: levels, faults
+
+Its figures equal run 30's. The density run found TM2.c alone, the chip's
+rule, and every own check passed, the integration check included. The whole
+target took 47 minutes 25 s, at a peak of 18.1 GB for its largest process,
+and ended with exit 0. Release 1.1 thus signs off at the head as it did at
+938353b.
