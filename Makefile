@@ -13,7 +13,7 @@ FINAL_DB ?= 14_metal_fill
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
-.PHONY: all eco-1.1 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
+.PHONY: all eco-1.1 sources-1.1 model-test-1.1 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
 	equiv-1.1 views-1.1 views-commit-1.1 own-checks-1.1 density-signoff-1.1 extra-rules-1.1 signoff-1.1 release-1.1 \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
 	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff extra-rules clean FORCE
@@ -63,14 +63,12 @@ $(BUILD_DIR)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 # synthesis
-# the layout is release 1.0's, whose RTL is selected by DSEQ_RELEASE_1_0. later releases are ECOs on its
-# final database (eco-1.1 below).
-RELEASE_DEFINES := DSEQ_RELEASE_1_0
+# the layout is release 1.0's, from the sources as released. later releases are ECOs on its final
+# database, whose source changes are patches applied to a copy (eco-1.1 below).
 inputs_synth = $(RTL) $(SRAM_LIBS) tools/synth.tcl flow/settings.tcl constraints/func.sdc
-values_synth = defines $(RELEASE_DEFINES)
 $(BUILD_DIR)/synth/synth.v: $(BUILD_DIR)/stamps/synth.sha256
 	@mkdir -p $(BUILD_DIR)/synth
-	$(call run,$(call synthesize,$(BUILD_DIR)/synth,$(RTL),$(RELEASE_DEFINES)),synth)
+	$(call run,$(call synthesize,$(BUILD_DIR)/synth,$(RTL)),synth)
 
 # layout through detailed placement, one database a stage
 inputs_1_floorplan = $(BUILD_DIR)/synth/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
@@ -175,9 +173,8 @@ equiv: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/14_metal_fill/pass
 equiv-place: $(BUILD_DIR)/equiv/synth/pass $(BUILD_DIR)/equiv/8_place/pass
 
 inputs_equiv_synth = $(BUILD_DIR)/synth/synth.v $(RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
-values_equiv_synth = $(values_synth)
 $(BUILD_DIR)/equiv/synth/pass: $(BUILD_DIR)/stamps/equiv_synth.sha256
-	$(call run,$(call prove_equal,synth,$(BUILD_DIR)/synth/synth.v,$(BUILD_DIR)/equiv/synth,$(RTL),$(RELEASE_DEFINES)),equiv_synth)
+	$(call run,$(call prove_equal,synth,$(BUILD_DIR)/synth/synth.v,$(BUILD_DIR)/equiv/synth,$(RTL)),equiv_synth)
 
 # a layout netlist is proved against the synthesized netlist once that has passed against the RTL
 inputs_equiv_layout = $(BUILD_DIR)/synth/synth.v scripts/equiv.tcl flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
@@ -194,20 +191,36 @@ $(BUILD_DIR)/equiv/%/pass: $(BUILD_DIR)/stamps/equiv_%.sha256 $(BUILD_DIR)/equiv
 # and filled with every other cell in place
 ECO_DIR := build/dseq_1_1
 ECO_PREFIX := eco_1_1_
-ECO_DEFINES :=
 
 eco-1.1: $(ECO_DIR)/final.gds $(ECO_DIR)/equiv/synth/pass $(ECO_DIR)/equiv/eco/pass
 
-inputs_eco_synth = $(inputs_synth)
-values_eco_synth = defines $(ECO_DEFINES)
+# release 1.1's sources: a copy of the released sources with the patches of eco/release-1.1 applied in
+# their order, and every case written again by the copy's generator. the copy stops at a patch that does
+# not apply exactly. release 1.1's synthesis, equivalence proof, bench and model read the copy, through
+# its design description design_1_1.json.
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/release-1.1/*.patch))
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
+sources-1.1: $(ECO_SOURCES)/applied
+
+inputs_eco_sources = $(sort $(shell find rtl tb tests model -type f -not -path '*/__pycache__/*')) $(ECO_PATCHES) \
+	scripts/eco_sources.sh
+$(ECO_SOURCES)/applied: $(ECO_DIR)/stamps/eco_sources.sha256
+	@rm -f $@
+	$(call run,scripts/eco_sources.sh $(ECO_SOURCES) $(ECO_PATCHES),sources,$(ECO_DIR))
+	@touch $@
+
+$(ECO_RTL): $(ECO_SOURCES)/applied
+	@test -f $@
+
+inputs_eco_synth = $(ECO_RTL) $(SRAM_LIBS) tools/synth.tcl flow/settings.tcl constraints/func.sdc
 $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/stamps/eco_synth.sha256
 	@mkdir -p $(ECO_DIR)/synth
-	$(call run,$(call synthesize,$(ECO_DIR)/synth,$(RTL),$(ECO_DEFINES)),synth,$(ECO_DIR))
+	$(call run,$(call synthesize,$(ECO_DIR)/synth,$(ECO_RTL)),synth,$(ECO_DIR))
 
-inputs_eco_equiv_synth = $(ECO_DIR)/synth/synth.v $(RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
-values_eco_equiv_synth = $(values_eco_synth)
+inputs_eco_equiv_synth = $(ECO_DIR)/synth/synth.v $(ECO_RTL) flow/settings.tcl $(SRAM_LIBS) $(equivalence_files)
 $(ECO_DIR)/equiv/synth/pass: $(ECO_DIR)/stamps/eco_equiv_synth.sha256
-	$(call run,$(call prove_equal,synth,$(ECO_DIR)/synth/synth.v,$(ECO_DIR)/equiv/synth,$(RTL),$(ECO_DEFINES)),equiv_synth,$(ECO_DIR))
+	$(call run,$(call prove_equal,synth,$(ECO_DIR)/synth/synth.v,$(ECO_DIR)/equiv/synth,$(ECO_RTL)),equiv_synth,$(ECO_DIR))
 
 # the registers whose next state differs between the two releases' netlists
 inputs_eco_changed = $(BUILD_DIR)/synth/synth.v $(ECO_DIR)/synth/synth.v flow/settings.tcl $(SRAM_LIBS) \
@@ -324,20 +337,27 @@ CHECKS_DIR := $(FINAL_DIR)/checks
 model-test:
 	python3 model/test_model.py
 
+model-test-1.1: $(ECO_SOURCES)/applied
+	python3 $(ECO_SOURCES)/model/test_model.py
+
 bench:
 	signoff run signoff/dseq.toml --only lock,design,bench -j $(THREADS) --out build/signoff/dseq.bench
 
+# the checks of the sources read those of SOURCES, the released ones unless a later release names its copy
+SOURCES ?=
+sources_env = $(if $(SOURCES),DSEQ_SOURCES=$(SOURCES))
+
 sim-lanes4:
-	scripts/sim_lanes4.sh $(CHECKS_DIR)/lanes4
+	$(sources_env) scripts/sim_lanes4.sh $(CHECKS_DIR)/lanes4
 
 sum-wrap:
-	scripts/sum_wrap_sim.sh --work $(CHECKS_DIR)/sum_wrap
+	$(sources_env) scripts/sum_wrap_sim.sh --work $(CHECKS_DIR)/sum_wrap
 
 lanes-refused:
-	scripts/lanes_refused.sh --work $(CHECKS_DIR)/lanes_refused
+	$(sources_env) scripts/lanes_refused.sh --work $(CHECKS_DIR)/lanes_refused
 
 reset-x:
-	scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
+	$(sources_env) scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
 
 # the routed parasitics of the final database, the nominal extraction standing in at the typical corner
 insertion-delay: $(FINAL_DIR)/$(FINAL_DB).odb
@@ -394,6 +414,11 @@ faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(B
 	python3 scripts/ndr_spacing.py $(BUILD_DIR)/final.def reset_tree \
 		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 		--also 'u_core.u_tile\[3\].u_lane_1.u_term._0355_'; test $$? -eq 1
+	mkdir -p $(CHECKS_DIR)/eco_fault
+	sed '0,/^@@ -\([0-9]*\),/s//@@ -1\1,/' $(firstword $(ECO_PATCHES)) > $(CHECKS_DIR)/eco_fault/offset.patch
+	! cmp -s $(firstword $(ECO_PATCHES)) $(CHECKS_DIR)/eco_fault/offset.patch
+	scripts/eco_sources.sh $(CHECKS_DIR)/eco_fault/src $(CHECKS_DIR)/eco_fault/offset.patch $(wordlist 2,99,$(ECO_PATCHES)); \
+		test $$? -eq 1
 
 # continuous integration: functional checks, the flow through detailed routing, and the checks on its result
 ci:
@@ -428,8 +453,8 @@ extra-rules: $(BUILD_DIR)/final.gds
 # release 1.1, judged as release 1.0 is, on the ECO's build
 equiv-1.1: $(ECO_DIR)/equiv/synth/pass $(ECO_DIR)/equiv/eco/pass
 
-own-checks-1.1:
-	$(MAKE) own-checks FINAL_DIR=$(ECO_DIR) FINAL_DB=eco
+own-checks-1.1: sources-1.1
+	$(MAKE) own-checks FINAL_DIR=$(ECO_DIR) FINAL_DB=eco SOURCES=$(ECO_SOURCES)
 
 signoff-1.1: eco-1.1 views-1.1 equiv-1.1
 	signoff run signoff/dseq_1_1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_1

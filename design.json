@@ -72,7 +72,6 @@
       "+test=mixed +seed=2",
       "+test=switch +seed=3",
       "+test=acquire",
-      "+test=acquire_from_reset",
       "+test=restart +seed=4",
       "+test=core_reset +seed=5",
       "+test=axi_reset +seed=6",

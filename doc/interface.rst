@@ -113,16 +113,16 @@ LANES = 4 the pairs tagged 4 to 7, which are always dropped, are counted
 there. PARAMS[23:16] gives the number of tap SRAMs, which equals LANES.
 Address bits 1:0 are ignored.
 
-CHAN_CFG resets to mode CM, 64-QAM, mu_ff 6, mu_fb 7, kp 3, ki 12
-(32'h0C03_0760). This is the setting with which a 64-QAM channel acquires
-in both modes. A channel enabled after reset needs no CHAN_CFG write before
-its switch to decision-directed mode, and that switch is one write that sets
-the mode bit alone (32'h0C03_0761, dseq specification, section
-Acquisition). Release 1.0 reset CHAN_CFG to mu_ff 10, mu_fb 12 and kp 4
-(32'h0C04_0CA0), and a channel switched from that value by the mode bit
-alone does not acquire. A written step below 6 is stored as 6. Every
-register resets to its stated value on the core reset. The AXI reset alone
-changes no register.
+From release 1.1 on, CHAN_CFG resets to mode CM, 64-QAM, mu_ff 6, mu_fb 7,
+kp 3, ki 12 (32'h0C03_0760), the value in the table. This is the setting
+with which a 64-QAM channel acquires in both modes. A channel enabled after
+reset needs no CHAN_CFG write before its switch to decision-directed mode,
+and that switch is one write that sets the mode bit alone (32'h0C03_0761,
+dseq specification, section Acquisition). Release 1.0 resets CHAN_CFG to
+mode CM, 64-QAM, mu_ff 10, mu_fb 12, kp 4, ki 12 (32'h0C04_0CA0), and a
+channel switched from that value by the mode bit alone does not acquire. A
+written step below 6 is stored as 6. Every register resets to its stated
+value on the core reset. The AXI reset alone changes no register.
 
 Enable and restart
 ~~~~~~~~~~~~~~~~~~

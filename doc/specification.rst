@@ -211,8 +211,11 @@ Acquisition
 
 A channel acquires blind, first in CM mode and then in DD mode. CHAN_CFG
 resets to the acquisition setting for 64-QAM: mode CM, mu_ff 6, mu_fb 7,
-kp 3 and ki 12 (32'h0C03_0760, dseq interface, section Registers). The
-same steps and gains serve both modes. The sequence is:
+kp 3 and ki 12 (32'h0C03_0760, dseq interface, section Registers), from
+release 1.1 on. Release 1.0 resets it to mu_ff 10, mu_fb 12, kp 4 and ki 12
+(32'h0C04_0CA0), from which a channel switched to DD mode by the mode bit
+alone does not acquire; that is release 1.0's known fault. The same steps and
+gains serve both modes. The sequence is:
 
 1. The channel is enabled. A 64-QAM channel needs no CHAN_CFG write before
    this. A 256-QAM channel is first written with the same setting and qam

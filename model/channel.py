@@ -1,9 +1,8 @@
 import cmath
-import dataclasses
 import math
 import random
 
-from dseq_model import CHAN_CFG_RESET, DD, cfg_from_word, pack_pair, unpack_pair
+from dseq_model import CM, DD, Config, pack_pair, unpack_pair
 
 ECHOES = ((-1, 0.06 - 0.04j), (1, 0.20 + 0.10j), (2, -0.10 + 0.06j), (4, 0.05 - 0.03j))
 PULSE_SPAN = 8
@@ -92,33 +91,9 @@ def clipped(words):
     return sum(1 for word in words for value in unpack_pair(word) if value in (-FULL_SCALE, FULL_SCALE - 1))
 
 
-# acquisition
-# The error power limits are in units of 2^-24. They put half the decision distance (256 and 128) at 4.5
-# standard deviations per axis, where the symbol error rate is about 1e-5.
-ERROR_POWER_LIMIT = {0: 6400, 1: 1600}
-MEASURED_SYMBOLS = 500
-ACQUIRED_DELAY = 3
-
-
 def acquisition(qam):
-    # the register's reset value, with qam set for 256-QAM, and then the same word with the mode bit set
     cm_symbols, dd_symbols = (1000, 1500) if qam == 0 else (2000, 2000)
-    cm_config = dataclasses.replace(cfg_from_word(CHAN_CFG_RESET), qam=qam)
     return [
-        (cm_symbols, cm_config),
-        (dd_symbols, dataclasses.replace(cm_config, mode=DD)),
+        (cm_symbols, Config(mode=CM, qam=qam, mu_ff=6, mu_fb=7, kp=3, ki=12)),
+        (dd_symbols, Config(mode=DD, qam=qam, mu_ff=7, mu_fb=7, kp=3, ki=12)),
     ]
-
-
-def alignment(decisions, symbols, qam, start, end):
-    # fewest decision errors over delays and quarter turns, as (errors, delay, quarter turns)
-    best = None
-    for delay in range(2, 5):
-        for quarter_turns in range(4):
-            errors = sum(
-                1 for n in range(start, end)
-                if decisions[n] != decision_byte(rotate(symbols[n - delay], quarter_turns), qam)
-            )
-            if best is None or errors < best[0]:
-                best = (errors, delay, quarter_turns)
-    return best

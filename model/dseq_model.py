@@ -70,19 +70,15 @@ def sincos(index):
 
 
 # configuration
-# Config() is the register after the core reset, the constant-modulus acquisition setting for 64-QAM
-
-CHAN_CFG_RESET = 0x0C030760
-
 
 @dataclasses.dataclass
 class Config:
-    mode: int = CHAN_CFG_RESET & 1
-    qam: int = CHAN_CFG_RESET >> 1 & 1
-    mu_ff: int = CHAN_CFG_RESET >> 4 & 15
-    mu_fb: int = CHAN_CFG_RESET >> 8 & 15
-    kp: int = CHAN_CFG_RESET >> 16 & 31
-    ki: int = CHAN_CFG_RESET >> 24 & 31
+    mode: int = CM
+    qam: int = 0
+    mu_ff: int = 10
+    mu_fb: int = 12
+    kp: int = 4
+    ki: int = 12
 
     def __post_init__(self):
         for name, high in (("mode", 1), ("qam", 1), ("mu_ff", 15), ("mu_fb", 15), ("kp", 31), ("ki", 31)):
@@ -287,7 +283,7 @@ def selftest():
     check("sincos(768)", sincos(768), (0, -2047))
 
     # register and pair packing
-    check("reset CHAN_CFG", cfg_word(Config()), 0x0C030760)
+    check("reset CHAN_CFG", cfg_word(Config()), 0x0C040CA0)
     check("step clamp", cfg_from_word(0x1F1F0033), Config(mode=1, qam=1, mu_ff=6, mu_fb=6, kp=31, ki=31))
     check("pair round trip", unpack_pair(pack_pair(-2048, 2047, -1, 5)), (-2048, 2047, -1, 5))
 

@@ -2,11 +2,15 @@ import sys
 import time
 
 import channel
-from channel import ACQUIRED_DELAY, ERROR_POWER_LIMIT, MEASURED_SYMBOLS
 from dseq_model import (
-    CHAN_CFG_RESET, CM, DD, CENTER_TAP, TAP_ONE, Channel, Config, cfg_from_word, cfg_word, pack_pair, rhaz, rhu,
-    rtz, sat12, sat16, sincos, slice_axis, tap_update, unpack_pair, wrap,
+    CM, DD, CENTER_TAP, TAP_ONE, Channel, Config, cfg_from_word, cfg_word, pack_pair, rhaz, rhu, rtz,
+    sat12, sat16, sincos, slice_axis, tap_update, unpack_pair, wrap,
 )
+
+# Error power limits in units of 2^-24. They put half the decision distance (256 and 128) at 4.5
+# standard deviations per axis, where the symbol error rate is about 1e-5.
+ERROR_POWER_LIMIT = {0: 6400, 1: 1600}
+MEASURED_SYMBOLS = 500
 
 
 def test_rounding():
@@ -77,9 +81,8 @@ def test_slicer():
 
 
 def test_configuration_word():
-    assert CHAN_CFG_RESET == 0x0C030760
-    assert cfg_word(Config()) == 0x0C030760
-    assert cfg_from_word(0x0C030760) == Config(mode=CM, qam=0, mu_ff=6, mu_fb=7, kp=3, ki=12)
+    assert cfg_word(Config()) == 0x0C040CA0
+    assert cfg_from_word(0x0C040CA0) == Config()
     assert cfg_from_word(0x1F1F0033) == Config(mode=DD, qam=1, mu_ff=6, mu_fb=6, kp=31, ki=31)
     assert Config(mu_ff=2, mu_fb=0) == Config(mu_ff=6, mu_fb=6)
     assert cfg_from_word(0xE0E0F0F0) == Config(mu_ff=15, mu_fb=6, kp=0, ki=0)
@@ -162,8 +165,17 @@ def run_acquisition(qam, seed):
             error_power.append(u[0] ** 2 + u[1] ** 2)
             modes.append(cfg.mode)
 
+    # align the decisions with the symbols over delay and quarter turns
     start = count - MEASURED_SYMBOLS
-    best = channel.alignment(decisions, symbols, qam, start, count)
+    best = None
+    for delay in range(2, 5):
+        for quarter_turns in range(4):
+            errors = sum(
+                1 for n in range(start, count)
+                if decisions[n] != channel.decision_byte(channel.rotate(symbols[n - delay], quarter_turns), qam)
+            )
+            if best is None or errors < best[0]:
+                best = (errors, delay, quarter_turns)
 
     # first decision-directed symbol from which the running error power stays under the limit
     limit = ERROR_POWER_LIMIT[qam]
@@ -189,15 +201,8 @@ def check_acquisition(qam, seed):
     result = run_acquisition(qam, seed)
     assert result["error_power"] < ERROR_POWER_LIMIT[qam], result
     assert result["symbol_errors"] == 0, result
-    assert result["delay"] == ACQUIRED_DELAY, result
+    assert result["delay"] == 3, result
     print(f"{('64', '256')[qam]}-QAM seed {seed}:", ", ".join(f"{key} {value}" for key, value in result.items()))
-
-
-def test_acquisition_starts_from_reset():
-    assert channel.acquisition(0)[0][1] == Config()
-    assert channel.acquisition(1)[0][1] == Config(qam=1)
-    assert cfg_word(channel.acquisition(1)[0][1]) == 0x0C030762
-    assert [cfg_word(schedule[1][1]) for schedule in map(channel.acquisition, (0, 1))] == [0x0C030761, 0x0C030763]
 
 
 def test_acquisition_64qam():

@@ -29,20 +29,6 @@ module dseq_regs #(
     localparam [7:0] TAP_SRAMS = LANES[7:0];
     localparam [7:0] LANE_COUNT = LANES[7:0];
 
-    // CHAN_CFG reset value (dseq interface, section Registers). Release 1.1 resets to the
-    // constant-modulus acquisition setting; release 1.0, whose layout the later releases are ECOs
-    // of, is built with DSEQ_RELEASE_1_0 defined and keeps its reset value.
-`ifdef DSEQ_RELEASE_1_0
-    localparam [3:0] RESET_MU_FF = 4'd10;
-    localparam [3:0] RESET_MU_FB = 4'd12;
-    localparam [4:0] RESET_KP = 5'd4;
-`else
-    localparam [3:0] RESET_MU_FF = 4'd6;
-    localparam [3:0] RESET_MU_FB = 4'd7;
-    localparam [4:0] RESET_KP = 5'd3;
-`endif
-    localparam [4:0] RESET_KI = 5'd12;
-
     // request from the axi side
     wire pending = (request_toggle != acknowledge_toggle) & axi_rst_n;
     wire serving = core_ready & rst_n;
@@ -115,10 +101,10 @@ module dseq_regs #(
                     if (!rst_n) begin
                         mode <= 1'b0;
                         qam <= 1'b0;
-                        mu_ff <= RESET_MU_FF;
-                        mu_fb <= RESET_MU_FB;
-                        kp <= RESET_KP;
-                        ki <= RESET_KI;
+                        mu_ff <= 4'd10;
+                        mu_fb <= 4'd12;
+                        kp <= 5'd4;
+                        ki <= 5'd12;
                     end else begin
                         if (request_strobe[0]) begin
                             mode <= request_data[0];

@@ -23,9 +23,12 @@ step() {
     fi
 }
 
-# function
+# function: release 1.0's sources as released, and release 1.1's patched copy of them
 step model make model-test
-step function signoff run signoff/dseq_1_1.toml --only lock,design,bench,coverage,mutants -j $threads \
+step function signoff run signoff/dseq.toml --only lock,design,bench -j $threads --out build/signoff/dseq.function
+step sources-1.1 make sources-1.1
+step model-1.1 make model-test-1.1
+step function-1.1 signoff run signoff/dseq_1_1.toml --only design,bench,coverage,mutants -j $threads \
     --out build/signoff/dseq_1_1.function
 step lanes4 make sim-lanes4
 step sum-wrap make sum-wrap

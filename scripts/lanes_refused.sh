@@ -2,6 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# DSEQ_SOURCES names another folder of sources (rtl, tb, tests), such as a later release's patched copy
+src=${DSEQ_SOURCES:+$DSEQ_SOURCES/}
+
 work=${BUILD_DIR:-build/dseq}/checks/lanes_refused
 values="6 5 9"
 while [ $# -gt 0 ]; do
@@ -31,7 +34,7 @@ pdk_root=${PDK_ROOT:-/opt/pdk}
 sram_models=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 for file in $sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $cell_models/sg13g2_udp.v $cell_models/sg13g2_stdcell.v rtl/dseq.v; do
+    $cell_models/sg13g2_udp.v $cell_models/sg13g2_stdcell.v ${src}rtl/dseq.v; do
     [ -f "$file" ] || cannot_run "missing $file"
 done
 [ -n "$values" ] || cannot_run "no LANES values"
@@ -41,7 +44,7 @@ mkdir -p "$work" || cannot_run "cannot make $work"
 
 {
     echo "+define+FUNCTIONAL"
-    ls rtl/*.v
+    ls ${src}rtl/*.v
     echo "$sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
     echo "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$cell_models/sg13g2_udp.v"

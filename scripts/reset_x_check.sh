@@ -2,6 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# DSEQ_SOURCES names another folder of sources (rtl, tb, tests), such as a later release's patched copy
+src=${DSEQ_SOURCES:+$DSEQ_SOURCES/}
+
 work=${BUILD_DIR:-build/dseq}/checks/reset_x
 patch_file=""
 while [ $# -gt 0 ]; do
@@ -29,7 +32,7 @@ pdk_root=${PDK_ROOT:-/opt/pdk}
 sram_models=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 for file in $sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $cell_models/sg13g2_udp.v $cell_models/sg13g2_stdcell.v tests/reset_x_tb.sv; do
+    $cell_models/sg13g2_udp.v $cell_models/sg13g2_stdcell.v ${src}tests/reset_x_tb.sv; do
     [ -f "$file" ] || cannot_run "missing $file"
 done
 
@@ -37,11 +40,11 @@ rm -rf "$work"
 mkdir -p "$work" || cannot_run "cannot make $work"
 
 # rtl, or a patched copy of it
-rtl=rtl
+rtl=${src}rtl
 if [ -n "$patch_file" ]; then
     [ -f "$patch_file" ] || cannot_run "missing $patch_file"
     rtl=$work/rtl
-    cp -r rtl "$rtl" || cannot_run "cannot copy rtl"
+    cp -r "${src}rtl" "$rtl" || cannot_run "cannot copy rtl"
     patch -s -p1 -d "$rtl/.." < "$patch_file" || cannot_run "$patch_file does not apply"
 fi
 sources=$(ls "$rtl"/*.v 2>/dev/null)
@@ -55,7 +58,7 @@ sources=$(ls "$rtl"/*.v 2>/dev/null)
     echo "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$cell_models/sg13g2_udp.v"
     echo "$cell_models/sg13g2_stdcell.v"
-    echo "tests/reset_x_tb.sv"
+    echo "${src}tests/reset_x_tb.sv"
 } > "$work/files.f"
 
 command=$(tool_command "simulate,$work/files.f,reset_x_tb,1") || cannot_run "no simulation command in tools/tools.mk"

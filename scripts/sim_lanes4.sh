@@ -2,6 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# DSEQ_SOURCES names another folder of sources (rtl, tb, tests), such as a later release's patched copy
+src=${DSEQ_SOURCES:+$DSEQ_SOURCES/}
+
 work=${1:-${BUILD_DIR:-build/dseq}/checks/lanes4}
 
 # a miss exits 1, and a run that cannot start or gives no verdict exits 2
@@ -20,7 +23,7 @@ pdk_root=${PDK_ROOT:-/opt/pdk}
 sram_models=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_models=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 for file in $sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $cell_models/sg13g2_udp.v $cell_models/sg13g2_stdcell.v tb/dseq_lanes4_tb.sv tests/cases/lanes4_workload.hex; do
+    $cell_models/sg13g2_udp.v $cell_models/sg13g2_stdcell.v ${src}tb/dseq_lanes4_tb.sv ${src}tests/cases/lanes4_workload.hex; do
     [ -f "$file" ] || cannot_run "missing $file"
 done
 
@@ -30,13 +33,13 @@ mkdir -p "$work" || cannot_run "cannot make $work"
 # the release RTL at LANES = 4, with the kit's SRAM and clock gate models
 {
     echo "+define+FUNCTIONAL"
-    echo "+incdir+tb"
-    ls rtl/*.v
+    echo "+incdir+${src}tb"
+    ls ${src}rtl/*.v
     echo "$sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
     echo "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$cell_models/sg13g2_udp.v"
     echo "$cell_models/sg13g2_stdcell.v"
-    echo "tb/dseq_lanes4_tb.sv"
+    echo "${src}tb/dseq_lanes4_tb.sv"
 } > "$work/files.f"
 
 command=$(tool_command "simulate,$work/files.f,dseq_lanes4_tb,1") || cannot_run "no simulation command in tools/tools.mk"

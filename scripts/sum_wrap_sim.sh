@@ -2,6 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# DSEQ_SOURCES names another folder of sources (rtl, tb, tests), such as a later release's patched copy
+src=${DSEQ_SOURCES:+$DSEQ_SOURCES/}
+
 work=${BUILD_DIR:-build/dseq}/checks/sum_wrap
 patch_file=""
 seed=1
@@ -28,19 +31,19 @@ tool_command() {
 
 units="dseq_complex_mult.v dseq_lane.v dseq_tile.v dseq_combiner.v"
 for file in $units; do
-    [ -f "rtl/$file" ] || cannot_run "missing rtl/$file"
+    [ -f "${src}rtl/$file" ] || cannot_run "missing ${src}rtl/$file"
 done
-[ -f tests/sum_wrap_tb.sv ] || cannot_run "missing tests/sum_wrap_tb.sv"
+[ -f ${src}tests/sum_wrap_tb.sv ] || cannot_run "missing ${src}tests/sum_wrap_tb.sv"
 
 rm -rf "$work"
 mkdir -p "$work" || cannot_run "cannot make $work"
 
 # rtl, or a patched copy of it
-rtl=rtl
+rtl=${src}rtl
 if [ -n "$patch_file" ]; then
     [ -f "$patch_file" ] || cannot_run "missing $patch_file"
     rtl=$work/rtl
-    cp -r rtl "$rtl" || cannot_run "cannot copy rtl"
+    cp -r "${src}rtl" "$rtl" || cannot_run "cannot copy rtl"
     patch -s -p1 -d "$rtl/.." < "$patch_file" || cannot_run "$patch_file does not apply"
 fi
 
@@ -49,7 +52,7 @@ fi
     for file in $units; do
         echo "$rtl/$file"
     done
-    echo "tests/sum_wrap_tb.sv"
+    echo "${src}tests/sum_wrap_tb.sv"
 } > "$work/files.f"
 
 failed=0

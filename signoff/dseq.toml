@@ -1,5 +1,5 @@
 include = ["signoff/dseq.limits.toml", "signoff/dseq.power.toml"]
-design = "design_1_0.json"
+design = "design.json"
 
 # clk and axi_clk come from one source outside the block, axi_clk divided by two and edge aligned
 related_clocks = [["clk", "axi_clk"]]

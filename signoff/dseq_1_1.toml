@@ -1,5 +1,7 @@
 include = ["signoff/dseq.limits.toml", "signoff/dseq.power.toml"]
-design = "design.json"
+# release 1.1's sources are release 1.0's with the patches of eco/release-1.1, copied and patched by make
+# sources-1.1 into build/dseq_1_1/src, which its design description names
+design = "design_1_1.json"
 
 # clk and axi_clk come from one source outside the block, axi_clk divided by two and edge aligned
 related_clocks = [["clk", "axi_clk"]]

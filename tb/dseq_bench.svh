@@ -11,11 +11,7 @@ localparam logic [11:0] ADDR_ENABLE = 12'h008;
 localparam logic [11:0] ADDR_STATUS = 12'h00C;
 localparam logic [31:0] ID_VALUE = 32'h4453_4551;
 localparam logic [31:0] PARAMS_VALUE = {8'd0, 8'(LANES), 8'd4, 8'(LANES)};
-`ifdef DSEQ_RELEASE_1_0
 localparam logic [31:0] CFG_RESET = 32'h0C04_0CA0;
-`else
-localparam logic [31:0] CFG_RESET = 32'h0C03_0760;
-`endif
 localparam logic [31:0] CFG_FIELDS = 32'h1F1F_0FF3;
 localparam logic [1:0] OKAY = 2'b00;
 localparam logic [1:0] SLVERR = 2'b10;
@@ -30,7 +26,6 @@ localparam logic [3:0] ITEM_RESTART = 4'd5;
 localparam logic [3:0] ITEM_DISABLE = 4'd6;
 localparam logic [3:0] ITEM_ENABLE = 4'd7;
 localparam logic [3:0] ITEM_BARRIER = 4'd8;
-localparam logic [3:0] ITEM_SET = 4'd9;
 
 // channel states
 localparam int RUN = 0;
@@ -177,28 +172,20 @@ function automatic logic [47:0] random_pair();
   return value;
 endfunction
 
-// Some simulators end the run only at the end of the time step, so the caller is held here and cannot
-// print a verdict of its own after the failure.
 task automatic fail(input string message);
   $display("ERROR at cycle %0d: %s", cycle, message);
   $display("BENCH FAIL");
   $finish;
-  forever @(posedge clk);
 endtask
 
 // case file
-// Word 0 holds 'dseq' and LANES, word 1 the ENABLE value in bits 7:0 and the channels left at their CHAN_CFG
-// reset value in bits 15:8, words 2 to 9 the CHAN_CFG values, and word 10 the acquisition limits of error
-// power for 64-QAM in bits 15:0 and 256-QAM in bits 31:16. The items of channel c start at
-// HEADER + c * MAX_ITEMS, in the layout that tests/gen_cases.py gives.
+// Word 0 holds 'dseq' and LANES, word 1 the ENABLE value and words 2 to 9 the CHAN_CFG values. The items
+// of channel c start at HEADER + c * MAX_ITEMS, in the layout that tests/gen_cases.py gives.
 logic [127:0] case_memory [0:HEADER + 8 * MAX_ITEMS - 1];
 int pair_item [0:8 * MAX_ITEMS - 1];
 int longest_stream = 0;
 logic [7:0] case_enable = 8'd0;
-logic [7:0] case_at_reset = 8'd0;
 logic [31:0] case_config [8];
-int power_limit [2];
-bit scoring = 0;
 
 function automatic logic [127:0] case_item(input int channel, input int index);
   return case_memory[HEADER + channel * MAX_ITEMS + index];
@@ -212,10 +199,6 @@ task automatic load_case();
   if (case_memory[0][127:96] !== 32'h6473_6571 || case_memory[0][95:88] !== 8'(LANES))
     fail($sformatf("%s is missing or was not generated for LANES = %0d", path, LANES));
   case_enable = case_memory[1][7:0];
-  case_at_reset = case_memory[1][15:8];
-  power_limit[0] = int'(case_memory[10][15:0]);
-  power_limit[1] = int'(case_memory[10][31:16]);
-  scoring = case_memory[10] != 128'd0;
   for (int c = 0; c < 8; c++) begin
     int pairs = 0;
     int index = 0;
@@ -229,21 +212,6 @@ task automatic load_case();
     end
     if (index > longest_stream) longest_stream = index;
   end
-endtask
-
-// differences from the model
-// A run that scores acquisition counts its differences and goes on, so that a block which differs from the
-// model still gets the acquisition verdict on its own output. The differences fail the run at its end.
-int differences = 0;
-string first_difference = "";
-
-task automatic difference(input string message);
-  if (!scoring) fail(message);
-  if (differences == 0) begin
-    first_difference = $sformatf("at cycle %0d: %s", cycle, message);
-    $display("difference %s", first_difference);
-  end
-  differences++;
 endtask
 
 // register shadow
@@ -627,10 +595,6 @@ longint last_symbol_cycle [8];
 logic [127:0] command_queue [0:31];
 int command_head [8];
 int command_tail [8];
-longint power_total [8];
-int scored [8];
-bit scored_qam [8];
-int turn_errors [8][4];
 
 bit checking = 0;
 longint rate_start = 0;
@@ -661,10 +625,6 @@ task automatic bookkeeping_reset();
     last_symbol_cycle[c] = 0;
     command_head[c] = 0;
     command_tail[c] = 0;
-    power_total[c] = 0;
-    scored[c] = 0;
-    scored_qam[c] = 0;
-    for (int turn = 0; turn < 4; turn++) turn_errors[c][turn] = 0;
   end
 endtask
 
@@ -699,62 +659,6 @@ task automatic drain_all();
     if (!tolerant[c]) drain(c);
 endtask
 
-// acquisition
-// A scored pair carries the constellation in bit 56 and, in 55:48, the decision byte of the symbol sent
-// three symbols before it. The block's decisions must match it in one of the four quarter turns.
-function automatic longint axis_power(input logic [15:0] value, input logic [3:0] index, input bit qam);
-  int level;
-  int error;
-  level = qam ? 256 * (int'(index) - 8) + 128 : 512 * (int'(index) - 4) + 256;
-  error = level - int'($signed(value));
-  if (error > 32767) error = 32767;
-  if (error < -32768) error = -32768;
-  return longint'(error) * longint'(error);
-endfunction
-
-function automatic logic [7:0] quarter_turn(input logic [7:0] decision, input bit qam);
-  logic [3:0] top;
-  top = qam ? 4'd15 : 4'd7;
-  return {top - decision[3:0], decision[7:4]};
-endfunction
-
-task automatic score_symbol(input int channel, input logic [127:0] entry);
-  logic [7:0] sent;
-  bit qam;
-  qam = entry[56];
-  sent = entry[55:48];
-  power_total[channel] += axis_power(fec_soft_i, fec_decision[7:4], qam) + axis_power(fec_soft_q, fec_decision[3:0], qam);
-  for (int turn = 0; turn < 4; turn++) begin
-    if (fec_decision !== sent) turn_errors[channel][turn]++;
-    sent = quarter_turn(sent, qam);
-  end
-  scored_qam[channel] = qam;
-  scored[channel]++;
-endtask
-
-task automatic check_acquisition();
-  int fewest;
-  int turns;
-  string miss;
-  miss = "";
-  for (int c = 0; c < LANES; c++) begin
-    if (scored[c] > 0) begin
-      fewest = turn_errors[c][0];
-      turns = 0;
-      for (int turn = 1; turn < 4; turn++)
-        if (turn_errors[c][turn] < fewest) begin
-          fewest = turn_errors[c][turn];
-          turns = turn;
-        end
-      $display("channel %0d: error power %0.1f over %0d symbols (limit %0d), %0d decision errors at %0d quarter turns",
-               c, real'(power_total[c]) / real'(scored[c]), scored[c], power_limit[scored_qam[c]], fewest, turns);
-      if (miss == "" && (fewest != 0 || power_total[c] >= longint'(power_limit[scored_qam[c]]) * longint'(scored[c])))
-        miss = $sformatf("channel %0d did not acquire", c);
-    end
-  end
-  if (miss != "") fail(miss);
-endtask
-
 // symbol checker
 task automatic check_symbol();
   int channel;
@@ -771,11 +675,10 @@ task automatic check_symbol();
     fail($sformatf("channel %0d: symbol %0d from a pair sent after the channel was disabled", channel, index));
   entry = case_item(channel, pair_item[channel * MAX_ITEMS + index]);
   if (seen !== entry[103:64])
-    difference($sformatf("channel %0d symbol %0d (item %0d): soft %0d %0d decision 0x%02h, expected %0d %0d 0x%02h",
-                         channel, index, pair_item[channel * MAX_ITEMS + index],
-                         $signed(fec_soft_i), $signed(fec_soft_q), fec_decision,
-                         $signed(entry[103:88]), $signed(entry[87:72]), entry[71:64]));
-  if (entry[63]) score_symbol(channel, entry);
+    fail($sformatf("channel %0d symbol %0d (item %0d): soft %0d %0d decision 0x%02h, expected %0d %0d 0x%02h",
+                   channel, index, pair_item[channel * MAX_ITEMS + index],
+                   $signed(fec_soft_i), $signed(fec_soft_q), fec_decision,
+                   $signed(entry[103:88]), $signed(entry[87:72]), entry[71:64]));
   if (cycle >= rate_start) last_symbol_cycle[channel] = cycle;
   got[channel] = index + 1;
   if (symbol_total < 8 * MAX_ITEMS) symbol_cycle[symbol_total] = cycle;
@@ -971,25 +874,12 @@ endtask
 
 task automatic run_command(input int channel, input logic [127:0] entry);
   int delay;
-  logic [31:0] value;
   delay = int'(entry[119:104]);
   case (entry[127:124])
     ITEM_CFG: begin
       drain(channel);
       clk_steps(delay);
       reg_write(channel, config_address(channel), entry[31:0]);
-      state[channel] = RUN;
-    end
-    ITEM_SET: begin
-      drain(channel);
-      clk_steps(delay);
-      axi_acquire(channel);
-      random_read(config_address(channel), value);
-      if (value !== shadow_config[channel])
-        difference($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", config_address(channel), value,
-                             shadow_config[channel]));
-      random_write(config_address(channel), value | entry[31:0], 4'hF);
-      axi_release();
       state[channel] = RUN;
     end
     ITEM_RESTART: begin
@@ -1070,17 +960,11 @@ task automatic wait_ready_after_reset();
   end
 endtask
 
-// A channel left at reset gets no CHAN_CFG access here, as from software that only enables it.
 task automatic configure();
   axi_acquire(MAIN);
-  for (int c = 0; c < 8; c++)
-    if (!case_at_reset[c]) random_write(config_address(c), case_config[c], 4'hF);
+  for (int c = 0; c < 8; c++) random_write(config_address(c), case_config[c], 4'hF);
   random_write(ADDR_ENABLE, {24'd0, case_enable}, 4'hF);
-  check_register(ADDR_ID);
-  check_register(ADDR_PARAMS);
-  check_register(ADDR_ENABLE);
-  for (int c = 0; c < 8; c++)
-    if (!case_at_reset[c]) check_register(config_address(c));
+  check_all_registers();
   axi_release();
 endtask
 
@@ -1118,9 +1002,6 @@ task automatic finish_run();
   axi_release();
   if (aw_count != b_count || w_count != b_count || ar_count != r_count) fail("an AXI request was left without a response");
   for (int c = 0; c < LANES; c++) $display("channel %0d: %0d symbols checked", c, got[c]);
-  if (differences > 0) $display("%0d differences from the model", differences);
-  check_acquisition();
-  if (differences > 0) fail($sformatf("%0d differences from the model, the first %s", differences, first_difference));
   $display("BENCH PASS");
   $finish;
 endtask

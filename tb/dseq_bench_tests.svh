@@ -410,8 +410,8 @@ endtask
 
 task automatic run_test();
   if (test_name != "workload" && test_name != "backpressure" && test_name != "mixed" && test_name != "switch"
-      && test_name != "acquire" && test_name != "acquire_from_reset" && test_name != "restart"
-      && test_name != "core_reset" && test_name != "axi_reset" && test_name != "directed" && test_name != "enable_offsets")
+      && test_name != "acquire" && test_name != "restart" && test_name != "core_reset" && test_name != "axi_reset"
+      && test_name != "directed" && test_name != "enable_offsets")
     fail({"unknown test ", test_name});
   expect_unblocked = test_name != "backpressure" && test_name != "core_reset" && test_name != "directed";
   if (test_name == "backpressure") gap_percent = 30;
