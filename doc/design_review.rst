@@ -234,14 +234,16 @@ signoff/pending lists it.
      - serious
      - Release 1.1 resets CHAN_CFG to the model's constant-modulus
        acquisition setting (mu_ff 6, mu_fb 7, kp 3, ki 12), made as an ECO
-       on release 1.0's final database (make eco-1.1). Release 1.0's value
-       stays under DSEQ_RELEASE_1_0, so that release still builds.
-     - bench run test=acquire_from_reset; make release-1.1 from a clean
-       checkout of 938353b (run 30), after run 28 failed on rst_n reaching
-       the ECO's gate with no port buffer and on a missing record row
+       on release 1.0's final database (make eco-1.1). Its change to the
+       RTL, the model, the bench and the case generator is a patch in
+       eco/release-1.1 that make applies to a copy of the sources; release
+       1.0's sources stay as released, without the new run.
+     - bench run test=acquire_from_reset on release 1.1's patched copy;
+       make release and make release-1.1 from a clean checkout of 5b8281c
+       (runs 38 and 41), after run 28 failed on rst_n reaching the ECO's
+       gate with no port buffer and on a missing record row
      - passes on release 1.1's RTL and netlist (error power 409 to 458, no
-       decision error), and release 1.1 gives SIGNOFF PASS with the release
-       bars (run 30); fails on release 1.0's, listed in signoff/pending
-       under dseq, since release 1.0 keeps its value, with the coverage and
-       mutant checks that need every run to pass (unlisted in run 35, listed
-       since; SIGNOFF OPEN in run 36)
+       decision error), and both releases give SIGNOFF PASS with the
+       release bars at one commit (runs 38 and 41; release 1.1 first in run
+       30). The run fails on release 1.0's RTL and netlist (run 35), which
+       stays that release's known fault

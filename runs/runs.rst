@@ -401,3 +401,50 @@ did not reach the stage that gives the figure.
      - 0
      - 2,905,326 (with SRAMs)
      - `The releases at the head <10-releases-at-head.rst>`_
+   * - 38
+     - 5b8281c
+     - make release from a clean checkout, release 1.0's sources as
+       released: final DEF byte-equal to the release's; SIGNOFF PASS with
+       the release bars, 31 passed; density TM2.c alone; own checks pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Both releases at one commit <11-both-releases.rst>`_
+   * - 39
+     - 5b8281c
+     - make release-1.1 on run 38's build, from the patched copy: ECO final
+       DEF byte-equal to run 30's; sign-off killed for memory after 19
+       checks had passed, with run 40 beside it
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 2,905,326 (with SRAMs)
+     - `Both releases at one commit <11-both-releases.rst>`_
+   * - 40
+     - 5b8281c
+     - make signoff of release 1.0 on run 38's build: SIGNOFF PASS, 31
+       passed; density TM2.c alone; own checks pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Both releases at one commit <11-both-releases.rst>`_
+   * - 41
+     - 5b8281c
+     - make release-1.1 on run 38's build, alone: SIGNOFF PASS with the
+       release bars, 32 passed, frozen 7 of 7; density TM2.c alone; own
+       checks pass on the patched copy
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,326 (with SRAMs)
+     - `Both releases at one commit <11-both-releases.rst>`_
