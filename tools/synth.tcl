@@ -11,14 +11,8 @@ set_dont_use $synth_dont_use
 read_lef $tech_lef
 read_lef $cell_lefs
 
-# design; RTL_DEFINES names the macros that select a release's RTL
-set define_args {}
-if {[info exists ::env(RTL_DEFINES)]} {
-    foreach name $::env(RTL_DEFINES) {
-        lappend define_args -define $name
-    }
-}
-read_rtl -top $top {*}$define_args {*}$rtl_files
+# design
+read_rtl -top $top {*}$rtl_files
 set_flatten_separator $separator
 set_design_rules -same_polarity
 set_register_policy keep

@@ -4,8 +4,8 @@ SIMULATOR := poppy
 EQUIVALENCE_TOOL := eqcheck
 GDS_TOOL := klayout
 
-# synthesis: $(call synthesize,OUTPUT_DIR,RTL_FILES[,MACROS]), the macros defined for the RTL
-synthesize = RTL_DEFINES='$(3)' $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(THREADS) $(2)
+# synthesis: $(call synthesize,OUTPUT_DIR,RTL_FILES)
+synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(THREADS) $(2)
 
 # one layout stage: $(call layout_stage,SCRIPT)
 layout_stage = $(LAYOUT_TOOL) -exit $(1)
@@ -17,9 +17,9 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)$(foreach parameter,$(
 elaborate = $(SIMULATOR) elab -f $(1) --top $(2)$(foreach parameter,$(3), -G $(parameter))
 elaboration_error := : error:
 
-# equivalence: $(call prove_equal,synth,NETLIST,RUN_DIR,RTL_FILES[,MACROS]) or
-# $(call prove_equal,layout,NETLIST,RUN_DIR,SYNTHESIZED_NETLIST); the macros are those of the netlist's synthesis
-prove_equal = RTL_DEFINES='$(5)' tools/equivalence/prove.sh $(1) $(2) $(3) $(4)
+# equivalence: $(call prove_equal,synth,NETLIST,RUN_DIR,RTL_FILES) or
+# $(call prove_equal,layout,NETLIST,RUN_DIR,SYNTHESIZED_NETLIST)
+prove_equal = tools/equivalence/prove.sh $(1) $(2) $(3) $(4)
 equivalence_files = $(wildcard tools/equivalence/*)
 
 # registers whose next state differs: $(call changed_registers,RELEASE_NETLIST,NEW_NETLIST,RUN_DIR,LIST)

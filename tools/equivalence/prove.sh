@@ -2,7 +2,6 @@
 # usage, from the repository root:
 #   tools/equivalence/prove.sh synth NETLIST RUN_DIR RTL_FILES...
 #   tools/equivalence/prove.sh layout NETLIST RUN_DIR SYNTHESIZED_NETLIST
-# RTL_DEFINES names the macros defined for the RTL, as in synthesis
 set -euo pipefail
 export BUILD_DIR=${BUILD_DIR:-build/dseq}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -35,15 +34,10 @@ for library in $libraries; do
     library_list+="${library_list:+, }'in/$(basename "$library")'"
 done
 
-define_args=()
-for name in ${RTL_DEFINES:-}; do
-    define_args+=(-D "$name")
-done
-
 case $job in
     synth)
         # the RTL as one flat module of word-level cells, with the SRAMs as boxes compared at their pins
-        gatesyn ref --top "$top" "${library_args[@]}" "${define_args[@]}" --threads "$threads" \
+        gatesyn ref --top "$top" "${library_args[@]}" --threads "$threads" \
             --findings "$inputs/findings.txt" -o "$inputs/golden.v" "$@"
         cp "$netlist" "$inputs/netlist.v"
         cp -r "$(dirname "$netlist")/stages" "$inputs/stages"
