@@ -1,10 +1,6 @@
 #!/bin/bash
 # usage, from the repository root:
 #   scripts/eco_sources.sh OUT_DIR PATCH...
-# Copies the released sources (rtl, tb, tests, model) to OUT_DIR, applies each patch there with
-# patch -p1 in the order given, points the copy's benches at the copy's cases, and writes every case
-# again with the copy's case generator. A patch that does not apply exactly (a rejected hunk, fuzz or an
-# offset) stops the copy, exit 1; the released sources are never touched.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -21,11 +17,14 @@ for patch_file in "$@"; do
     [ -f "$patch_file" ] || fail "missing $patch_file"
 done
 
+# copy of the released sources
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot make $out"
 tar -c --exclude=__pycache__ rtl tb tests model | tar -x -C "$out" || fail "cannot copy the sources to $out"
 
-# patch prints a line for each hunk that it places with an offset or fuzz, which counts as a failure
+# patches in order
+# patch reports a hunk that it placed with an offset or fuzz on a line of its own, and such a patch
+# stops the copy as one that does not apply
 for patch_file in "$@"; do
     log=$(patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d "$out" < "$patch_file" 2>&1)
     status=$?
@@ -44,7 +43,7 @@ for bench in "$out/tb/dseq_tb.sv" "$out/tb/dseq_lanes4_tb.sv"; do
     grep -q "^localparam string CASE_PREFIX = \"$out/tests/cases/" "$bench" || fail "case folder of $bench not changed"
 done
 
-# the cases, written by the copy's generator from the copy's model
+# cases from the copy's generator and model
 python3 "$out/tests/gen_cases.py" || fail "the copy's case generator failed"
 for case_file in "$out"/tests/cases/*.hex; do
     name=${case_file#"$out"/}

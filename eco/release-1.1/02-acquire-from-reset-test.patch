@@ -6,11 +6,13 @@ and scores acquisition on the block's own output: over the last 500 symbols the 
 stays under the model's limit and the decisions match the sent symbols in one quarter turn. A
 difference from the model in that run is counted and fails the run at its end, after the acquisition
 verdict. The case generator writes the new case from the reference model, whose acquisition schedule
-now starts from the register's reset value and whose criterion the bench applies; test=acquire's case
-changes with the generator's new header word. The bench's reset value of CHAN_CFG is release 1.1's.
+now starts from the register's reset value and whose criterion the bench applies. That schedule's
+switch to DD mode sets the mode bit alone, so test=acquire's case changes with it (mu_ff stays 6,
+32'h0C03_0761 in place of 32'h0C03_0771). The bench's reset value of CHAN_CFG is release 1.1's.
 
-make eco-1.1 applies this after the reset value's patch and then runs the case generator in the copy
-for acquire and acquire_from_reset, so the generated cases are not part of the patch.
+make eco-1.1 applies this after the reset value's patch and then writes every case again with the
+copy's generator, so the generated cases (acquire and acquire_from_reset change) are not part of the
+patch.
 
 --- a/model/channel.py
 +++ b/model/channel.py
