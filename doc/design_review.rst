@@ -239,11 +239,12 @@ signoff/pending lists it.
        eco/release-1.1 that make applies to a copy of the sources; release
        1.0's sources stay as released, without the new run.
      - bench run test=acquire_from_reset on release 1.1's patched copy;
-       make release and make release-1.1 from a clean checkout of 5b8281c
-       (runs 38 and 41), after run 28 failed on rst_n reaching the ECO's
-       gate with no port buffer and on a missing record row
+       make release and make release-1.1 from a clean checkout of 45a3561
+       (runs 42 and 43; 5b8281c in runs 38 and 41), after run 28 failed on
+       rst_n reaching the ECO's gate with no port buffer and on a missing
+       record row
      - passes on release 1.1's RTL and netlist (error power 409 to 458, no
        decision error), and both releases give SIGNOFF PASS with the
-       release bars at one commit (runs 38 and 41; release 1.1 first in run
+       release bars at one commit (runs 42 and 43; release 1.1 first in run
        30). The run fails on release 1.0's RTL and netlist (run 35), which
        stays that release's known fault

@@ -399,10 +399,10 @@ Release 1.1 changes CHAN_CFG's reset value to the constant-modulus
 acquisition setting (dseq specification, section Acquisition; dseq interface
 description, register table), by an ECO on release 1.0's final database. It
 is signed off: ``make release-1.1`` from a clean checkout gave SIGNOFF PASS
-with the release bars (run 30), and again at 5b8281c, where release 1.1's
-source changes are patches applied to a copy of release 1.0's sources, on
-the build in which ``make release`` signed off release 1.0 again (runs 38
-and 41; README, Release 1.1). For the chip:
+with the release bars (run 30), and again at 5b8281c and 45a3561, where
+release 1.1's source changes are patches applied to a copy of release 1.0's
+sources, on the build in which ``make release`` signed off release 1.0 again
+(runs 38 and 41, and runs 42 and 43; README, Release 1.1). For the chip:
 
 * Ports, pins, pin order, outline, clock tree and the placement of every
   release 1.0 cell are unchanged; 148 cells are added and 119 removed in the

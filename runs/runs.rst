@@ -448,3 +448,29 @@ did not reach the stage that gives the figure.
      - 0
      - 2,905,326 (with SRAMs)
      - `Both releases at one commit <11-both-releases.rst>`_
+   * - 42
+     - 45a3561
+     - make release from a clean checkout on a new machine, release 1.0's
+       sources as released: final DEF byte-equal to the release's; SIGNOFF
+       PASS with the release bars, 31 passed; density TM2.c alone; own
+       checks pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Both releases at one commit <11-both-releases.rst>`_
+   * - 43
+     - 45a3561
+     - make release-1.1 on run 42's build, from the patched copy: ECO final
+       DEF byte-equal to run 30's; SIGNOFF PASS with the release bars, 32
+       passed, frozen 7 of 7; density TM2.c alone; own checks pass on the
+       patched copy
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,326 (with SRAMs)
+     - `Both releases at one commit <11-both-releases.rst>`_
