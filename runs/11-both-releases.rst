@@ -208,8 +208,31 @@ spacing, LEF antenna data and the integration timing. The whole target took
 1 hour 28 minutes 50 s, at a peak of 18.5 GB for its largest process, and
 ended with exit 0.
 
-Beside runs 42 and 43
-~~~~~~~~~~~~~~~~~~~~~
+Run 44
+~~~~~~
+
+Run 44 is ``make signoff`` of release 1.0 on run 42's build, alone on the
+machine, from 09:39 to 10:53 UTC. Every stage was up to date. The sign-off
+passed, with the same figures as run 42::
+
+    PASS  bench        15 of 15 items passed, 55 s
+    PASS  gatesim      22 of 22 items passed, 1032 s
+    PASS  rtl          7 of 7 items passed, 1344 s
+    PASS  lvs          10 of 10 items passed, 2030 s
+    PASS  drc          3 of 3 items passed, 2264 s
+    SIGNOFF PASS dseq: 31 passed; not applicable: frozen, levels, faults
+
+The density configuration found TM2.c alone (``OPEN  drc  3 of 4 items
+passed, 2132 s``, the open item the chip's rule), and every own check
+passed, as in run 42. The whole target took 1 hour 14 minutes 39 s, at a
+peak of 15.1 GB for its largest process, and ended with exit 0.
+
+At 45a3561, both releases thus rebuild byte-equal from one clean checkout
+and give SIGNOFF PASS with the release bars (runs 42 and 43), and release
+1.0's ``make signoff`` passes too (run 44).
+
+Beside runs 42 to 44
+~~~~~~~~~~~~~~~~~~~~
 
 .ci/run in a fresh clone of 45a3561, with an empty HOME, at 8 threads,
 beside run 42, installed xvfb (this machine had none) and passed 15 steps

@@ -474,3 +474,14 @@ did not reach the stage that gives the figure.
      - 0
      - 2,905,326 (with SRAMs)
      - `Both releases at one commit <11-both-releases.rst>`_
+   * - 44
+     - 45a3561
+     - make signoff of release 1.0 on run 42's build: SIGNOFF PASS, 31
+       passed; density TM2.c alone; own checks pass
+     - +0.234 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 2,905,121 (with SRAMs)
+     - `Both releases at one commit <11-both-releases.rst>`_
