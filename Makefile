@@ -13,7 +13,7 @@ FINAL_DB ?= 14_metal_fill
 RTL := $(sort $(wildcard rtl/*.v))
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
-.PHONY: all eco-1.1 sources-1.1 model-test-1.1 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
+.PHONY: all eco-1.1 sources-1.1 model-test-1.1 sources-1.2 model-test-1.2 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
 	equiv-1.1 views-1.1 views-commit-1.1 own-checks-1.1 density-signoff-1.1 extra-rules-1.1 signoff-1.1 release-1.1 \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
 	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff extra-rules clean FORCE
@@ -256,6 +256,28 @@ $(ECO_DIR)/equiv/eco/pass: $(ECO_DIR)/stamps/eco_equiv_layout.sha256 $(ECO_DIR)/
 	$(call run,EQUIV_DATABASE=$(ECO_DIR)/eco.odb EQUIV_NETLIST=$(ECO_DIR)/equiv/eco.v \
 		$(call layout_stage,scripts/equiv.tcl),equiv_eco_netlist,$(ECO_DIR))
 	$(call run,$(call prove_equal,layout,$(ECO_DIR)/equiv/eco.v,$(ECO_DIR)/equiv/eco,$(ECO_DIR)/synth/synth.v),equiv_eco,$(ECO_DIR))
+
+# release 1.2
+# a new layout of release 1.1's function at lower power. its sources are release 1.1's patched copy with
+# the patches of eco/release-1.2 applied after those of eco/release-1.1, in a copy that make writes and
+# that the design description design_1_2.json names.
+R12_DIR := build/dseq_1_2
+R12_SOURCES := $(R12_DIR)/src
+R12_PATCHES := $(sort $(wildcard eco/release-1.2/*.patch))
+R12_RTL := $(addprefix $(R12_SOURCES)/,$(RTL))
+sources-1.2: $(R12_SOURCES)/applied
+
+inputs_r12_sources = $(inputs_eco_sources) $(R12_PATCHES)
+$(R12_SOURCES)/applied: $(R12_DIR)/stamps/r12_sources.sha256
+	@rm -f $@
+	$(call run,scripts/eco_sources.sh $(R12_SOURCES) $(ECO_PATCHES) $(R12_PATCHES),sources,$(R12_DIR))
+	@touch $@
+
+$(R12_RTL): $(R12_SOURCES)/applied
+	@test -f $@
+
+model-test-1.2: $(R12_SOURCES)/applied
+	python3 $(R12_SOURCES)/model/test_model.py
 
 # hand-off views, from the signed-off database
 views_dir := $(FINAL_DIR)/views/$(FINAL_DB)
