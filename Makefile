@@ -11,12 +11,20 @@ FINAL_DIR ?= $(BUILD_DIR)
 FINAL_DB ?= 14_metal_fill
 
 RTL := $(sort $(wildcard rtl/*.v))
-LAYOUT_COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS)
 
-.PHONY: all eco-1.1 sources-1.1 model-test-1.1 sources-1.2 model-test-1.2 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
+# a later release's layout settings, which flow/open.tcl reads after flow/settings.tcl. release 1.0 has
+# none, so its stamps hash the same inputs as before.
+export FLOW_SETTINGS ?=
+LAYOUT_COMMON = $(strip flow/settings.tcl flow/open.tcl constraints/func.sdc $(SRAM_LIBS) $(FLOW_SETTINGS))
+
+.PHONY: all eco-1.1 sources-1.1 model-test-1.1 sources-1.2 model-test-1.2 route-1.2 gds-1.2 picture-1.2 views-1.2 \
+	views-commit-1.2 equiv-1.2 early-1.2 check-1.2 flow-check-1.2 pins-1.2 pins-routed-1.2 port-trace-1.2 \
+	insertion-delay-1.2 insertion-reference-1.1 ndr-spacing-1.2 own-checks-1.2 density-signoff-1.2 signoff-1.2 \
+	release-1.2 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
 	equiv-1.1 views-1.1 views-commit-1.1 own-checks-1.1 density-signoff-1.1 extra-rules-1.1 signoff-1.1 release-1.1 \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
-	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults ci signoff release density-signoff extra-rules clean FORCE
+	lanes-refused reset-x insertion-delay scan-shift integration-check ndr-spacing own-checks faults faults-1.2 ci signoff release \
+	density-signoff extra-rules clean FORCE
 .SECONDEXPANSION:
 .DEFAULT_GOAL := all
 
@@ -279,6 +287,24 @@ $(R12_RTL): $(R12_SOURCES)/applied
 model-test-1.2: $(R12_SOURCES)/applied
 	python3 $(R12_SOURCES)/model/test_model.py
 
+# release 1.2's layout runs release 1.0's stages in a folder of its own, in a make of its own that reads the
+# copy's RTL and release 1.2's settings. the copy is made first. every make of that folder passes the same
+# three variables, since one without them would hash release 1.0's inputs and rebuild the folder from them.
+R12_SETTINGS := flow/settings_1_2.tcl
+r12_make = BUILD_DIR=$(R12_DIR) RTL="$(R12_RTL)" FLOW_SETTINGS=$(R12_SETTINGS)
+
+route-1.2: sources-1.2
+	$(MAKE) route $(r12_make)
+
+gds-1.2: sources-1.2
+	$(MAKE) gds $(r12_make)
+
+picture-1.2: sources-1.2
+	$(MAKE) picture $(r12_make)
+
+equiv-1.2: sources-1.2
+	$(MAKE) equiv $(r12_make)
+
 # hand-off views, from the signed-off database
 views_dir := $(FINAL_DIR)/views/$(FINAL_DB)
 views_session = VIEWS_DATABASE=$(FINAL_DIR)/$(FINAL_DB).odb VIEWS_DIR=$(views_dir)
@@ -330,6 +356,15 @@ views-commit-1.1: views-1.1
 	cp $(addprefix $(eco_views_dir)/,dseq_slow.lib dseq_fast.lib) views/release-1.1/
 	cmp -s $(eco_views_dir)/dseq.lef views/dseq.lef || cp $(eco_views_dir)/dseq.lef views/release-1.1/
 
+# release 1.2's views, from its own final database, and its LEF and Liberty models committed in
+# views/release-1.2
+views-1.2: sources-1.2
+	$(MAKE) views $(r12_make)
+
+views-commit-1.2: views-1.2
+	mkdir -p views/release-1.2
+	cp $(addprefix $(R12_DIR)/views/14_metal_fill/,dseq.lef dseq_slow.lib dseq_fast.lib) views/release-1.2/
+
 # density of the final GDS over the die and over 800 um windows, a report beside sign-off's density rules
 PYTHON_EXE ?= python3
 density-report: $(FINAL_DIR)/final.gds
@@ -345,7 +380,7 @@ early: $(BUILD_DIR)/place.def
 	signoff run signoff/dseq.toml --early $(BUILD_DIR)/place.def -j $(THREADS) --out build/signoff/dseq.early
 
 check: $(BUILD_DIR)/place.def
-	python3 scripts/check_floorplan.py $(BUILD_DIR) flow/settings.tcl
+	python3 scripts/check_floorplan.py $(BUILD_DIR) $(strip flow/settings.tcl $(FLOW_SETTINGS))
 
 # the reset tree's double spacing, kept by the router
 ndr-spacing: $(FINAL_DIR)/final.def
@@ -353,6 +388,21 @@ ndr-spacing: $(FINAL_DIR)/final.def
 
 flow-check: $(BUILD_DIR)/14_metal_fill.odb
 	scripts/flow_check.sh $(BUILD_DIR)/14_metal_fill.odb
+
+# release 1.2's placed and routed design. the early run judges the placed DEF under release 1.2's
+# configuration.
+early-1.2: sources-1.2
+	$(MAKE) place $(r12_make)
+	signoff run signoff/dseq_1_2.toml --early $(R12_DIR)/place.def -j $(THREADS) --out build/signoff/dseq_1_2.early
+
+check-1.2: sources-1.2
+	$(MAKE) check $(r12_make)
+
+flow-check-1.2: sources-1.2
+	$(MAKE) flow-check $(r12_make)
+
+ndr-spacing-1.2: sources-1.2
+	$(MAKE) ndr-spacing $(r12_make)
 
 # simulation and the project's own checks
 CHECKS_DIR := $(FINAL_DIR)/checks
@@ -381,11 +431,13 @@ lanes-refused:
 reset-x:
 	$(sources_env) scripts/reset_x_check.sh --work $(CHECKS_DIR)/reset_x
 
-# the routed parasitics of the final database, the nominal extraction standing in at the typical corner
+# the routed parasitics of the final database, the nominal extraction standing in at the typical corner.
+# ARRIVAL_REFERENCE holds the mean arrivals to keep to, those of the release that the chip was built for.
+ARRIVAL_REFERENCE ?=
 insertion-delay: $(FINAL_DIR)/$(FINAL_DB).odb
 	ln -sf final.spef $(FINAL_DIR)/final_typ.spef
 	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay --spef $(FINAL_DIR)/final_CORNER.spef \
-		$(FINAL_DIR)/$(FINAL_DB).odb
+		$(if $(ARRIVAL_REFERENCE),--reference $(ARRIVAL_REFERENCE) )$(FINAL_DIR)/$(FINAL_DB).odb
 
 # the chains are stitched in release 1.0's build, and an ECO keeps them
 scan-shift: $(FINAL_DIR)/$(FINAL_DB).odb
@@ -404,6 +456,38 @@ integration-check: $(integration_inputs) insertion-delay
 
 own-checks: reset-x insertion-delay scan-shift integration-check sim-lanes4 sum-wrap lanes-refused check antenna-check \
 	ndr-spacing
+
+# release 1.2 against release 1.1, which the chip was built for
+# its pins and outline equal release 1.1's committed LEF, in its own LEF view and in its routed DEF
+R11_LEF := views/release-1.1/dseq.lef
+pins-1.2: views-1.2
+	python3 scripts/pins_compare.py $(R11_LEF) $(R12_DIR)/views/14_metal_fill/dseq.lef
+
+pins-routed-1.2: route-1.2
+	python3 scripts/pins_compare.py $(R11_LEF) $(R12_DIR)/final.def
+
+# every port in every cycle of every bench run, on release 1.2's RTL against release 1.1's
+port-trace-1.2: sources-1.1 sources-1.2
+	scripts/port_trace.sh --work $(R12_DIR)/checks/port_trace --reference $(ECO_SOURCES) --design $(R12_SOURCES) \
+		--runs-from design_1_2.json
+
+# mean clock arrivals at each corner within 50 ps of release 1.1's, whose figures stand in a committed
+# reference that insertion-reference-1.1 writes from release 1.1's final database
+R11_ARRIVALS := tests/cases/insertion_delay_1_1.txt
+insertion-delay-1.2: sources-1.2
+	$(MAKE) insertion-delay $(r12_make) ARRIVAL_REFERENCE=$(R11_ARRIVALS)
+
+insertion-reference-1.1: $(ECO_DIR)/eco.odb
+	ln -sf final.spef $(ECO_DIR)/final_typ.spef
+	scripts/insertion_delay.sh --work $(ECO_DIR)/checks/insertion_reference --spef $(ECO_DIR)/final_CORNER.spef \
+		$(ECO_DIR)/eco.odb
+	python3 scripts/clock_arrival_compare.py --write $(R11_ARRIVALS) --by "make insertion-reference-1.1" \
+		$(ECO_DIR)/checks/insertion_reference
+
+# release 1.0's own checks on release 1.2's layout and copy, then those against release 1.1
+own-checks-1.2: sources-1.1 sources-1.2
+	$(MAKE) own-checks $(r12_make) SOURCES=$(R12_SOURCES) ARRIVAL_REFERENCE=$(R11_ARRIVALS)
+	$(MAKE) pins-1.2 pins-routed-1.2 port-trace-1.2
 
 # each own check fails on its deliberate bad input
 faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(BUILD_DIR)/final.def $(integration_inputs) \
@@ -441,6 +525,23 @@ faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(B
 	! cmp -s $(firstword $(ECO_PATCHES)) $(CHECKS_DIR)/eco_fault/offset.patch
 	scripts/eco_sources.sh $(CHECKS_DIR)/eco_fault/src $(CHECKS_DIR)/eco_fault/offset.patch $(wordlist 2,99,$(ECO_PATCHES)); \
 		test $$? -eq 1
+	$(MAKE) faults-1.2
+
+# the checks against release 1.1 on their bad inputs: a LEF with clk two tracks along, an output that reads
+# zero while fec_valid is low, and release 1.1's own clock arrivals against a reference 0.1 ns later
+R12_FAULTS := $(R12_DIR)/checks/faults
+faults-1.2: sources-1.1 sources-1.2 $(ECO_DIR)/eco.odb
+	mkdir -p $(R12_FAULTS)
+	sed '/^  PIN clk$$/,/^  END clk$$/ s/RECT  1281.5 0 1281.7 0.72/RECT  1282.46 0 1282.66 0.72/' $(R11_LEF) \
+		> $(R12_FAULTS)/pin_moved.lef
+	! cmp -s $(R11_LEF) $(R12_FAULTS)/pin_moved.lef
+	python3 scripts/pins_compare.py $(R11_LEF) $(R12_FAULTS)/pin_moved.lef; test $$? -eq 1
+	scripts/port_trace.sh --work $(R12_FAULTS)/port_trace --reference $(ECO_SOURCES) --design $(R12_SOURCES) \
+		--runs-from design_1_2.json --rtl-patch tests/faults/port_trace_idle_decision.patch; test $$? -eq 1
+	awk '/^#/ {print; next} {printf "%s %s %.3f\n", $$1, $$2, $$3 + 0.1}' $(R11_ARRIVALS) > $(R12_FAULTS)/arrivals_later.txt
+	ln -sf final.spef $(ECO_DIR)/final_typ.spef
+	scripts/insertion_delay.sh --work $(R12_FAULTS)/insertion_delay --spef $(ECO_DIR)/final_CORNER.spef \
+		--reference $(R12_FAULTS)/arrivals_later.txt $(ECO_DIR)/eco.odb; test $$? -eq 1
 
 # continuous integration: functional checks, the flow through detailed routing, and the checks on its result
 ci:
@@ -496,5 +597,20 @@ extra-rules-1.1: $(ECO_DIR)/final.gds
 density-signoff-1.1: $(ECO_DIR)/final.gds
 	signoff run signoff/dseq_1_1_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_1_1_density
 
+# release 1.2, a layout of its own, judged as release 1.0 is. the layout, views and proofs are made in one
+# make of release 1.2's folder, since two side by side would build the same stages.
+signoff-1.2: sources-1.2
+	$(MAKE) all views equiv $(r12_make)
+	signoff run signoff/dseq_1_2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_2
+	$(MAKE) -j 2 density-signoff-1.2 own-checks-1.2
+
+release-1.2: sources-1.2
+	$(MAKE) all views equiv $(r12_make)
+	signoff run signoff/dseq_1_2.toml --release $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_2.release
+	$(MAKE) -j 2 density-signoff-1.2 own-checks-1.2
+
+density-signoff-1.2: gds-1.2
+	signoff run signoff/dseq_1_2_density.toml --only drc -j $(THREADS) --out build/signoff/dseq_1_2_density
+
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) build/signoff
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(R12_DIR) build/signoff

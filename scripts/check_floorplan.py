@@ -110,8 +110,11 @@ class Check:
 
 
 def main():
-    build_dir, settings_path = Path(sys.argv[1]), sys.argv[2]
-    settings = read_settings(settings_path)
+    # a later release's settings file follows the shared one, and its values win
+    build_dir = Path(sys.argv[1])
+    settings = {}
+    for settings_path in sys.argv[2:]:
+        settings.update(read_settings(settings_path))
     design = read_def(build_dir / "place.def")
     figures = dict(line.split() for line in (build_dir / "reports" / "floorplan.txt").read_text().splitlines())
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"

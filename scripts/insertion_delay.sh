@@ -5,12 +5,15 @@ cd "$(dirname "$0")/.."
 export BUILD_DIR=${BUILD_DIR:-build/dseq}
 work=$BUILD_DIR/checks/insertion_delay
 spef=""
+reference=""
 design=""
 while [ $# -gt 0 ]; do
     case $1 in
         --work) work=$2; shift 2 ;;
         --spef) spef=$2; shift 2 ;;
-        -*) echo "usage: scripts/insertion_delay.sh [--work DIR] [--spef PATTERN] DESIGN.odb|DESIGN.def" >&2
+        --reference) reference=$2; shift 2 ;;
+        -*) echo "usage: scripts/insertion_delay.sh [--work DIR] [--spef PATTERN] [--reference FILE]" \
+               "DESIGN.odb|DESIGN.def" >&2
             exit 2 ;;
         *) design=$1; shift ;;
     esac
@@ -31,6 +34,7 @@ tool_command() {
 
 [ -n "$design" ] || cannot_run "no design given"
 [ -f "$design" ] || cannot_run "missing $design"
+[ -z "$reference" ] || [ -f "$reference" ] || cannot_run "missing $reference"
 command=$(tool_command "layout_stage,scripts/insertion_delay.tcl") || cannot_run "no layout command in tools/tools.mk"
 [ -n "$command" ] || cannot_run "no layout command in tools/tools.mk"
 
@@ -70,6 +74,17 @@ done
 if [ $broken -ne 0 ]; then
     echo "INSERTION DELAY ERROR"
     exit 2
+fi
+
+# mean arrivals against an earlier release's, which the chip's tree was balanced to
+if [ -n "$reference" ]; then
+    python3 scripts/clock_arrival_compare.py "$reference" "$work"
+    case $? in
+        0) ;;
+        1) failed=1 ;;
+        *) echo "INSERTION DELAY ERROR"
+           exit 2 ;;
+    esac
 fi
 if [ $failed -ne 0 ]; then
     echo "INSERTION DELAY FAIL"

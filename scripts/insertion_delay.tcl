@@ -111,6 +111,7 @@ puts [format "%-8s %7s %9s %8s %11s %8s %8s %8s  %s" clock sinks registers memor
     min_ns mean_ns max_ns "latest sink"]
 set misses {}
 set means {}
+set register_means {}
 foreach name {clk axi_clk} {
     if {![dict exists $found $name]} {
         lappend misses "$name reaches no sink"
@@ -118,12 +119,16 @@ foreach name {clk axi_clk} {
     }
     set counts [dict create register 0 memory 0 "clock gate" 0]
     set total 0.0
+    set register_total 0.0
     set earliest ""
     set latest ""
     foreach sink [dict get $found $name] {
         lassign $sink arrival kind pin
         dict incr counts $kind
         set total [expr {$total + $arrival}]
+        if {$kind eq "register"} {
+            set register_total [expr {$register_total + $arrival}]
+        }
         if {$earliest eq "" || $arrival < $earliest} {
             set earliest $arrival
         }
@@ -135,12 +140,20 @@ foreach name {clk axi_clk} {
     set count [llength [dict get $found $name]]
     set mean [expr {$total / $count}]
     dict set means $name $mean
+    if {[dict get $counts register]} {
+        dict set register_means $name [expr {$register_total / [dict get $counts register]}]
+    }
     puts [format "%-8s %7d %9d %8d %11d %8.3f %8.3f %8.3f  %s" $name $count [dict get $counts register] \
         [dict get $counts memory] [dict get $counts "clock gate"] $earliest $mean $latest $latest_pin]
     if {$latest > $limit} {
         lappend misses [format "%s arrives %.3f ns after its source at %s, above %.1f ns" $name $latest \
             $latest_pin $limit]
     }
+}
+# the mean over the registers alone, without the SRAMs and clock gates, which a release that adds clock
+# gates would otherwise shift
+foreach name [dict keys $register_means] {
+    puts [format "register mean %s %.3f ns" $name [dict get $register_means $name]]
 }
 if {[dict size $means] == 2} {
     set difference [expr {abs([dict get $means clk] - [dict get $means axi_clk])}]
