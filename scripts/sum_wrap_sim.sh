@@ -29,7 +29,8 @@ tool_command() {
         --eval "tool-command: ; @:\$(info \$(call $1))" tool-command
 }
 
-units="dseq_complex_mult.v dseq_lane.v dseq_tile.v dseq_combiner.v"
+cell_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+units="dseq_clock_gate.v dseq_complex_mult.v dseq_lane.v dseq_tile.v dseq_combiner.v"
 for file in $units; do
     [ -f "${src}rtl/$file" ] || cannot_run "missing ${src}rtl/$file"
 done
@@ -49,9 +50,16 @@ fi
 
 # the units from the lane products to the combined sum, with the tap memories in the bench
 {
+    echo "+define+FUNCTIONAL"
+    # a release whose stages have clock gates takes their enables and test pin as ports, held open here
+    if grep -q 'error_load' "$rtl/dseq_tile.v"; then
+        echo "+define+DSEQ_STAGE_GATES"
+    fi
     for file in $units; do
         echo "$rtl/$file"
     done
+    echo "$cell_models/sg13g2_udp.v"
+    echo "$cell_models/sg13g2_stdcell.v"
     echo "${src}tests/sum_wrap_tb.sv"
 } > "$work/files.f"
 

@@ -76,6 +76,11 @@ module sum_wrap_tb #(
             ) u_edge (
                 .clk                (clk),
                 .rst_n              (rst_n),
+`ifdef DSEQ_STAGE_GATES
+                .scan_en            (1'b0),
+                .error_load         (1'b1),
+                .sum_load           (1'b1),
+`endif
                 .error              (32'd0),
                 .step               (4'd0),
                 .term_enable        (1'b0),
@@ -122,6 +127,10 @@ module sum_wrap_tb #(
                 .CENTER (2 * tile == LANES - 1)
             ) u_lane_0 (
                 .clk           (clk),
+`ifdef DSEQ_STAGE_GATES
+                .scan_en       (1'b0),
+                .error_load    (1'b1),
+`endif
                 .error         (lane_error),
                 .step          (lane_step),
                 .term_enable   (lane_term_enable),
@@ -142,6 +151,10 @@ module sum_wrap_tb #(
                 .CENTER (2 * tile + 1 == LANES - 1)
             ) u_lane_1 (
                 .clk           (clk),
+`ifdef DSEQ_STAGE_GATES
+                .scan_en       (1'b0),
+                .error_load    (1'b1),
+`endif
                 .error         (lane_error),
                 .step          (lane_step),
                 .term_enable   (lane_term_enable),
@@ -177,9 +190,15 @@ module sum_wrap_tb #(
     dseq_combiner #(
         .TILES (TILES)
     ) u_combiner (
-        .clk      (clk),
-        .tile_sum (tile_sum),
-        .y        (y)
+        .clk            (clk),
+`ifdef DSEQ_STAGE_GATES
+        .scan_en        (1'b0),
+        .transport_load (1'b1),
+        .total_load     (1'b1),
+        .y_load         (1'b1),
+`endif
+        .tile_sum       (tile_sum),
+        .y              (y)
     );
 
     function automatic logic [63:0] next_tap(int index);
