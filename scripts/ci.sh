@@ -29,12 +29,16 @@ log=$logs/sources.log
 step sources-1.1 make sources-1.1
 step sources-1.2 make sources-1.2
 
-# function of release 1.0 as released and of release 1.1's patched copy
+# function of release 1.0 as released, with its RTL checks, and of release 1.1's patched copy
 function_checks() {
     log=$logs/function.log
     step model make model-test
     step function signoff run signoff/dseq.toml --only lock,design,bench -j $function_threads \
         --out build/signoff/dseq.function
+    step lanes4 make sim-lanes4
+    step sum-wrap make sum-wrap
+    step lanes-refused make lanes-refused
+    step reset-x make reset-x
     step model-1.1 make model-test-1.1
     step function-1.1 signoff run signoff/dseq_1_1.toml --only design,bench,coverage,mutants -j $function_threads \
         --out build/signoff/dseq_1_1.function
