@@ -69,6 +69,27 @@ proc mean_arrival {pin_names} {
     return [expr {$total / [llength $pin_names]}]
 }
 
+# gives a pad the size of pad_trim_cells that brings the mean arrival of the registers nearest to the aim,
+# which takes the last part of a buffer's delay off the error
+proc trim_pad {pad registers aim} {
+    global db pad_trim_cells
+    set best [[$pad getMaster] getName]
+    set error [expr {abs([mean_arrival $registers] - $aim)}]
+    foreach cell $pad_trim_cells {
+        $pad swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        set mean [mean_arrival $registers]
+        puts [format "clock tree: %s as %s gives a mean arrival of %.3f ns" [$pad getName] $cell $mean]
+        if {abs($mean - $aim) < $error} {
+            set error [expr {abs($mean - $aim)}]
+            set best $cell
+        }
+    }
+    $pad swapMaster [$db findMaster $best]
+    estimate_parasitics -placement
+    return [mean_arrival $registers]
+}
+
 # zones
 # the window channel lies between the two window SRAMs of a column, the spine between the tile regions
 lassign [sram_box [lindex $window_bank_names 1]] - - channel_west channel_bottom
@@ -100,7 +121,10 @@ proc zone_of {inst} {
 
 # clk sinks by zone
 # the SRAM clock pins come off the net here and are hung back on the finished tree, ahead of their flops.
-# registers behind a clock gate count in the zone of their gate.
+# registers behind a clock gate count in the zone of their gate. the gates form a zone of their own unless
+# clock_gates_in_zones is set, which hangs the gates of each zone on its own branch.
+set gates_in_zones [expr {[info exists clock_gates_in_zones] && $clock_gates_in_zones}]
+set zone_gates [dict create]
 set clk_net [$block findNet clk]
 set sram_clocks {}
 set zone_sinks [dict create]
@@ -114,11 +138,14 @@ foreach iterm [$clk_net getITerms] {
         continue
     }
     set zone [zone_of $inst]
-    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    set gate [expr {[[$inst getMaster] getName] eq $clock_gate_cell}]
+    if {$gate && $gates_in_zones} {
+        dict lappend zone_gates $zone $iterm
+    } elseif {$gate} {
         set zone gates
     }
     dict lappend zone_sinks $zone $iterm
-    if {$zone eq "gates"} {
+    if {$gate} {
         set gated [[$inst findITerm GCLK] getNet]
         lappend gated_nets [$gated getName]
         foreach load [$gated getITerms] {
@@ -165,9 +192,18 @@ set branch_nets {}
 set junction_nets {}
 set zone_junction {}
 dict for {junction zones} $junction_zones {
+    set present {}
+    foreach zone $zones {
+        if {[dict exists $zone_sinks $zone]} {
+            lappend present $zone
+        }
+    }
+    if {![llength $present]} {
+        continue
+    }
     set junction_net [odb::dbNet_create $block clock_${junction}_net]
     set heights {}
-    foreach zone $zones {
+    foreach zone $present {
         set sinks [dict get $zone_sinks $zone]
         lassign [centre $sinks] x y
         set branch_net [odb::dbNet_create $block clock_${zone}_net]
@@ -184,6 +220,23 @@ dict for {junction zones} $junction_zones {
     new_buffer $trunk_cell clock_$junction $hub_net $junction_net $spine_x $y
     dict set junction_nets $junction $junction_net
 }
+
+# gates of a zone
+# the tree builder would hang every gate of a zone right on the branch driver, since the registers behind
+# a gate come a gate and a tree later, and many gates break the fanout limit there. the gates of a zone
+# therefore share one driver at their centre, which the branch tree takes as a single sink.
+set collector_nets {}
+dict for {zone gates} $zone_gates {
+    lassign [centre $gates] x y
+    set collector_net [odb::dbNet_create $block clock_${zone}_gates_net]
+    new_buffer $trunk_cell clock_${zone}_gates [$block findNet clock_${zone}_net] $collector_net $x $y
+    foreach iterm $gates {
+        $iterm disconnect
+        $iterm connect $collector_net
+    }
+    lappend collector_nets clock_${zone}_gates_net
+}
+
 foreach net [$block getNets] {
     if {[string match clock_* [$net getName]]} {
         $net setSigType CLOCK
@@ -196,12 +249,23 @@ estimate_parasitics -placement
 # the gated trees come first, so that each branch tree then sees the delay behind its gates and
 # balances them against its plain registers. the trees are not delayed for hold between each other,
 # since the branches are evened out below.
+set tree_options {}
+if {[info exists clock_tree_cells]} {
+    lappend tree_options -buf_list $clock_tree_cells
+}
+if {[info exists clock_sink_slew]} {
+    lappend tree_options -max_slew $clock_sink_slew
+}
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
-    -no_tree_balance
+    -no_tree_balance {*}$tree_options
+if {[llength $collector_nets]} {
+    clock_tree_synthesis -clk_nets $collector_nets -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
+        -no_tree_balance {*}$tree_options
+}
 clock_tree_synthesis -clk_nets $branch_nets -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
-    -no_tree_balance
+    -no_tree_balance {*}$tree_options
 clock_tree_synthesis -clk_nets axi_clk -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
-    -no_tree_balance
+    -no_tree_balance {*}$tree_options
 
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -289,6 +353,33 @@ estimate_parasitics -placement
 set clk_mean [mean_arrival [concat {*}[dict values $zone_registers]]]
 puts [format "clock tree: clk registers mean arrival %.3f ns" $clk_mean]
 
+# trunk delay
+# with clock_mean_target set, buffers ahead of the hub delay every clk sink alike until the mean arrival of
+# the registers lies within half a buffer of the target, and the pad next to the hub is then trimmed.
+# clock_mean_offset is what the routed reading adds to this estimate.
+if {[info exists clock_mean_target]} {
+    set aim [expr {$clock_mean_target - $clock_mean_offset}]
+    set clk_registers [concat {*}[dict values $zone_registers]]
+    set step $balance_step
+    set ahead [$block findInst clock_hub]
+    set trunk_pads {}
+    while {$aim - $clk_mean > $step / 2 && $step > 0} {
+        set ahead [buffer_ahead $pad_cell clock_trunk_pad_[expr {[llength $trunk_pads] + 1}] $ahead]
+        lappend trunk_pads $ahead
+        estimate_parasitics -placement
+        set mean [mean_arrival $clk_registers]
+        set step [expr {$mean - $clk_mean}]
+        set clk_mean $mean
+    }
+    puts [format "clock tree: %d trunk pads, clk registers mean arrival %.3f ns against %.3f ns" \
+        [llength $trunk_pads] $clk_mean $aim]
+    if {[llength $trunk_pads]} {
+        set clk_mean [trim_pad [lindex $trunk_pads 0] $clk_registers $aim]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # SRAM clocks
 # each SRAM is clocked from the junction of its zone through a driver at its clock pin, with buffers
 # ahead of that driver until it leads the mean of its zone's registers by about sram_lead. the lead helps
@@ -365,6 +456,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         new_buffer $pad_cell axi_clock_pad_${round}_$index $axi_port_net $pad_net $pad_x $pad_y
     }
     estimate_parasitics -placement
+}
+# the first pad drives the tree
+set axi_pad [$block findInst axi_clock_pad_1_1]
+if {[info exists pad_trim_cells] && $axi_pad ne "NULL"} {
+    set axi_mean [trim_pad $axi_pad $axi_registers $clk_mean]
+    puts [format "clock tree: axi_clk mean arrival %.3f ns against clk %.3f ns" $axi_mean $clk_mean]
 }
 
 detailed_placement

@@ -1,4 +1,8 @@
 source flow/settings.tcl
+# a later release's layout reads its own overrides after the shared settings
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 set build_dir $::env(BUILD_DIR)
 
 # stages that repair hold load the fast corner beside the slow one
