@@ -485,3 +485,26 @@ did not reach the stage that gives the figure.
      - 0
      - 2,905,121 (with SRAMs)
      - `Both releases at one commit <11-both-releases.rst>`_
+   * - 45
+     - 2ca24ee, release 1.0's layout settings
+     - release 1.2's RTL patches 1 to 3 (46 clock gates), synthesis to GDS
+       in a scratch folder; sign-off power alone: 199.0 mW; mean clk
+       arrival 0.29 ns later than release 1.1's at the slow corner
+     - +0.083
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 2,902,136 (with SRAMs)
+     - `Power of release 1.1 and release 1.2 <12-power.rst>`_
+   * - 46
+     - 3f532f3, release 1.0's layout settings
+     - release 1.2's RTL patches 1 to 4 (57 clock gates), synthesis to GDS
+       in a scratch folder; sign-off power alone: 191.5 mW
+     - +0.128
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 2,902,439 (with SRAMs)
+     - `Power of release 1.1 and release 1.2 <12-power.rst>`_
