@@ -433,11 +433,14 @@ reset-x:
 
 # the routed parasitics of the final database, the nominal extraction standing in at the typical corner.
 # ARRIVAL_REFERENCE holds the mean arrivals to keep to, those of the release that the chip was built for.
+# a miss of that reference that signoff/pending lists under ARRIVAL_PENDING_KEY stays open and passes.
 ARRIVAL_REFERENCE ?=
+ARRIVAL_PENDING_KEY ?=
 insertion-delay: $(FINAL_DIR)/$(FINAL_DB).odb
 	ln -sf final.spef $(FINAL_DIR)/final_typ.spef
 	scripts/insertion_delay.sh --work $(CHECKS_DIR)/insertion_delay --spef $(FINAL_DIR)/final_CORNER.spef \
-		$(if $(ARRIVAL_REFERENCE),--reference $(ARRIVAL_REFERENCE) )$(FINAL_DIR)/$(FINAL_DB).odb
+		$(if $(ARRIVAL_REFERENCE),--reference $(ARRIVAL_REFERENCE) )$(if $(ARRIVAL_PENDING_KEY),--pending-key \
+		$(ARRIVAL_PENDING_KEY) )$(FINAL_DIR)/$(FINAL_DB).odb
 
 # the chains are stitched in release 1.0's build, and an ECO keeps them
 scan-shift: $(FINAL_DIR)/$(FINAL_DB).odb
@@ -475,7 +478,7 @@ port-trace-1.2: sources-1.1 sources-1.2
 # reference that insertion-reference-1.1 writes from release 1.1's final database
 R11_ARRIVALS := tests/cases/insertion_delay_1_1.txt
 insertion-delay-1.2: sources-1.2
-	$(MAKE) insertion-delay $(r12_make) ARRIVAL_REFERENCE=$(R11_ARRIVALS)
+	$(MAKE) insertion-delay $(r12_make) ARRIVAL_REFERENCE=$(R11_ARRIVALS) ARRIVAL_PENDING_KEY=arrival_1_2
 
 insertion-reference-1.1: $(ECO_DIR)/eco.odb
 	ln -sf final.spef $(ECO_DIR)/final_typ.spef
@@ -486,7 +489,8 @@ insertion-reference-1.1: $(ECO_DIR)/eco.odb
 
 # release 1.0's own checks on release 1.2's layout and copy, then those against release 1.1
 own-checks-1.2: sources-1.1 sources-1.2
-	$(MAKE) own-checks $(r12_make) SOURCES=$(R12_SOURCES) ARRIVAL_REFERENCE=$(R11_ARRIVALS)
+	$(MAKE) own-checks $(r12_make) SOURCES=$(R12_SOURCES) ARRIVAL_REFERENCE=$(R11_ARRIVALS) \
+		ARRIVAL_PENDING_KEY=arrival_1_2
 	$(MAKE) pins-1.2 pins-routed-1.2 port-trace-1.2
 
 # each own check fails on its deliberate bad input

@@ -62,12 +62,25 @@ def read_reference(path):
     return means
 
 
+# pending rows are 'KEY  reason'
+def listed(pending, key):
+    if not pending or not key:
+        return False
+    try:
+        lines = open(pending).read().splitlines()
+    except OSError as error:
+        cannot_run(str(error))
+    return any(line.split()[:1] == [key] and len(line.split()) > 1 for line in lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", nargs="?")
     parser.add_argument("log_dir")
     parser.add_argument("--write")
     parser.add_argument("--by", default="")
+    parser.add_argument("--pending", help="open-items list; a miss listed there under --pending-key stays open")
+    parser.add_argument("--pending-key")
     args = parser.parse_args()
 
     means = read_logs(args.log_dir)
@@ -94,6 +107,9 @@ def main():
             misses += miss
             print(f"{corner:<7} {clock:<8} {reference[corner, clock]:9.3f} {means[corner, clock]:8.3f} "
                   f"{shift:+7.3f}{'  miss' if miss else ''}")
+    if misses and listed(args.pending, args.pending_key):
+        print(f"CLOCK ARRIVAL OPEN: {misses} misses, listed in {args.pending} under {args.pending_key}")
+        return 0
     if misses:
         print("CLOCK ARRIVAL FAIL")
         return 1

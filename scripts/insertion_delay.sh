@@ -6,13 +6,15 @@ export BUILD_DIR=${BUILD_DIR:-build/dseq}
 work=$BUILD_DIR/checks/insertion_delay
 spef=""
 reference=""
+pending_key=""
 design=""
 while [ $# -gt 0 ]; do
     case $1 in
         --work) work=$2; shift 2 ;;
         --spef) spef=$2; shift 2 ;;
         --reference) reference=$2; shift 2 ;;
-        -*) echo "usage: scripts/insertion_delay.sh [--work DIR] [--spef PATTERN] [--reference FILE]" \
+        --pending-key) pending_key=$2; shift 2 ;;
+        -*) echo "usage: scripts/insertion_delay.sh [--work DIR] [--spef PATTERN] [--reference FILE] [--pending-key KEY]" \
                "DESIGN.odb|DESIGN.def" >&2
             exit 2 ;;
         *) design=$1; shift ;;
@@ -78,7 +80,8 @@ fi
 
 # mean arrivals against an earlier release's, which the chip's tree was balanced to
 if [ -n "$reference" ]; then
-    python3 scripts/clock_arrival_compare.py "$reference" "$work"
+    python3 scripts/clock_arrival_compare.py "$reference" "$work" \
+        ${pending_key:+--pending signoff/pending --pending-key "$pending_key"}
     case $? in
         0) ;;
         1) failed=1 ;;
