@@ -4,7 +4,8 @@ dseq design review
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked step by step. A second reading of
 the plan added two cases (S1 and S2), and the sign-off runs of the layout
-added six (L1 to L6). Each row gives the failing case, its
+added six (L1 to L6). Release 1.2 changes the architecture with clock gates
+on the pipeline and a new layout, and its reading added nine (P1 to P9). Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=NAME``). Where the covering
 test is not yet run or not yet passing, the status column says so, and
@@ -248,3 +249,109 @@ signoff/pending lists it.
        release bars at one commit (runs 42 and 43; release 1.1 first in run
        30). The run fails on release 1.0's RTL and netlist (run 35), which
        stays that release's known fault
+   * - P1
+     - A stage's clock gate enabled by the issuing slot's valid bit never
+       opens in the first round after rst_n releases, which is eight restart
+       slots with no symbol, so the centre tap 1.0 is never written. In
+       traffic a symbol's tap write-back and accumulation fall in the next
+       slot's cycles, so a bubble after a symbol would drop them.
+     - serious
+     - Each stage's enable is decoded from the symbol and restart flags of
+       the slot that the stage holds, taken from the issue chain at the
+       stage's cycle, and an assertion compares it with those flags counted
+       in cycles from issue.
+     - every bench run on release 1.2's RTL and netlists, and the port
+       traces of every run against release 1.1's
+     - passes: 16 of 16 bench items on the RTL and 24 of 24 on the
+       netlists (run 48), and equal port traces on all twelve runs
+   * - P2
+     - test=workload keeps all eight channels supplied, so nearly every slot
+       carries a symbol and gating on bubbles alone saves almost nothing on
+       the figure that power_mw is taken from.
+     - serious
+     - The gates close in the cycles of a slot in which a stage holds no new
+       value (two of three in the back end and the error broadcast, one of
+       two for the tap read registers), the clock tree is built with fewer
+       and larger leaf drivers, and the target is 10% (192 mW). The dseq
+       specification, section Power, derives each saving from release 1.1's
+       power by group and unit.
+     - sign-off power on the workload, release 1.1 against release 1.2
+       (runs, Power of release 1.1 and release 1.2)
+     - passes: 190.8 mW against 213.9 mW (run 48), 192 mW allowed
+   * - P3
+     - A new clock tree can move the mean clock arrival at the registers from
+       which the port budgets count. A chip built for release 1.1 clocks the
+       neighbours at release 1.1's mean, so a mean 0.3 ns earlier cuts
+       fec_ready's 2.14 ns inside the block to 1.84 ns.
+     - serious
+     - The tree stage pads its root to a target mean, and the mean arrival of
+       clk and of axi_clk at each corner must stay within 50 ps of release
+       1.1's, read from a reference written from release 1.1's final
+       database.
+     - make insertion-delay-1.2, and the integration check from release
+       1.2's views
+     - open: the mean is 0.228 ns later at the slow corner
+       (signoff/pending, arrival_1_2). In a chip built for release 1.1 the
+       views still meet every neighbour's budget (fec_valid +0.329 ns)
+   * - P4
+     - The locked bench allows no new run and nothing inside dut, so a mutant
+       of the gating logic that changes no port value (a gate open in every
+       cycle) is seen by no bench test.
+     - serious
+     - Each gate enable has an assertion in release 1.2's RTL. A mutant that
+       the assertions cannot answer is recorded with its reason.
+     - sign-off's mutants check on release 1.2's copy, and hand-made mutants
+       of the enables
+     - passes: the mutants check catches 49 of 51 (run 48), one set
+       aside at a gate's test pin; the survivor, a bit of the
+       constant-modulus modulus that no run reaches, is data, not gating
+       logic. Hand-made mutants of the enables fail on their assertions
+   * - P5
+     - CI built and checked only release 1.0's layout, so a landing with an
+       unrouted gated clock or a failing gate enable in release 1.2's layout
+       would pass.
+     - serious
+     - CI runs release 1.2's flow through routing, its early sign-off run,
+       its floorplan, routed-design and pin checks, its clock arrival check
+       and the equivalence of its routed netlist. Release 1.0's flow leaves
+       CI, since make release rebuilds its DEF byte-equal.
+     - the CI run
+     - passes: the CI run in a fresh clone ran release 1.2's flow and
+       checks
+   * - P6
+     - A gated register that misses a restart slot keeps a stale error, sum
+       or tap read, so a channel restarted or enabled in mid-traffic
+       resumes from wrong state.
+     - serious
+     - Every stage gate opens on restart slots as on symbol slots.
+     - test=restart, test=enable_offsets, test=acquire_from_reset
+     - passes on release 1.2's RTL and netlists (run 48)
+   * - P7
+     - With no output credit for many rounds every slot is a bubble, and the
+       gated stages hold the last symbol's values until traffic resumes.
+     - minor
+     - Nothing reads a held value for a bubble slot. The first symbol after
+       the stall loads every stage in its own cycles.
+     - test=backpressure (two seeds), port traces against release 1.1
+     - passes on release 1.2's RTL and netlists (run 48)
+   * - P8
+     - In scan shift a closed gate would stop its registers and break the
+       chains.
+     - serious
+     - Every gate is the dseq_clock_gate wrapper with scan_en on its test
+       enable, so it is open while the chains shift.
+     - scan shift simulation through every chain of release 1.2's layout
+       (make own-checks-1.2)
+     - passes: scan shift through all eight chains of run 48's
+       layout
+   * - P9
+     - A reset of one domain alone must leave the gated registers in a state
+       from which the next slot is correct, and an access in the first cycle
+       after each reset must see it.
+     - serious
+     - The gated registers hold no control state, and the enables come from
+       the issue chain, whose flags are reset, so after rst_n releases the
+       gates open only for the restart slots.
+     - test=core_reset, test=axi_reset, the four-state reset check on
+       release 1.2's copy
+     - passes (run 48, and the four-state reset check)

@@ -461,6 +461,93 @@ placement into eight chains of 1977 or 1978 flops, with a lockup latch
 on a synchronizer's first stage. The SRAMs are not on the chains. The clock
 gates take scan_en on their test enable.
 
+Power
+-----
+
+Power is taken by sign-off on test=workload, which keeps all eight channels
+supplied in decision-directed mode at 3.000 cycles per symbol, with the
+final netlist and its extracted parasitics at the typical corner (1.2 V,
+25 C). Release 1.1 draws 213.9 mW (run 43). Release 1.2 must draw at most
+192 mW, 10% less, with the same function, outline, pins and port timing.
+
+Release 1.1's figure by group of cells (runs, Power of release 1.1 and
+release 1.2):
+
+=====================  =======  ==========
+group                  cells    mW
+=====================  =======  ==========
+registers              15,819   92.5
+SRAMs                  12       51.9
+clock network          4,775    28.1
+combinational logic    109,257  28.3
+repair buffers         18,421   13.0
+clock gates            88       0.2
+=====================  =======  ==========
+
+On the workload the taps and the lane products hardly move, so a register
+draws mostly its clock pin's energy, 6.5 to 8.5 uW at 150 MHz whether or not
+its data changes. Behind a clock gate that is open in a fraction d of the
+cycles it draws about 0.7 + d (P - 0.7) uW, where P is its ungated figure.
+The SRAMs draw their access energy, every access of the schedule is needed,
+and only their data inputs' toggling can be saved. The clock network draws
+the switching of about 15,800 clock pins and the leaf wires, which the
+library's fanout limit of 8 splits into about 2,000 leaf drivers, and the
+internal energy of its cells.
+
+Release 1.2 saves power in four ways:
+
+* Registers that hold one slot's value are loaded only in their stage's
+  cycle of a slot that carries a symbol or a restart. The enable of each
+  stage is decoded from the slot's flags in the issue chain at the stage's
+  cycle, and an assertion checks it against the flags counted in cycles from
+  issue. The back end from the tile sum to the error store (1,696
+  registers), the error broadcast (416) and the window's pairs are open in
+  one cycle of three on the workload, and the tap read registers (512) in
+  one of two, in the cycle after a read of their own bank.
+* Registers that load only on a condition (the window's read and write
+  data, the issue chain, the sample port register, the drop counters and the
+  skid entry of the output stage, 1,243 in all) are loaded through a clock
+  gate on that condition in place of a multiplexer.
+* The branch trees are built from sg13g2_inv_4 and sg13g2_inv_8 at a sink
+  slew of 0.18 ns, in place of the libraries' own aim of 84 ps, and the
+  clock gates of each zone hang on one driver of that zone's branch, beside
+  their registers. The trees behind the gates also take sg13g2_inv_16.
+* The holding of the window memories' write data saves their data inputs'
+  toggling.
+
+Every gate is the dseq_clock_gate wrapper, whose test enable takes scan_en,
+so every gated register shifts with the chains. The estimate below takes
+release 1.1's figure of each register and the open fraction of its gate on
+the workload (one cycle in three for a stage of a slot, one in two for the
+tap read registers). The measured figure is sign-off's, cumulative from
+release 1.1's 213.9 mW.
+
+===============================================  ========  ========  ====
+change                                           estimate  measured  run
+===============================================  ========  ========  ====
+back end, error broadcast and tap read gates     -11.6     -14.9     45
+enable registers behind gates                    -5.1      -22.4     46
+clock tree cells and gates in their zones        -4        -23.1     48
+===============================================  ========  ========  ====
+
+The registers alone fell by 16.8 mW against the 16.7 mW estimated. The rest
+came from the SRAMs' data inputs (1.3 mW), the enable multiplexers that the
+gates replace and the repair buffers on their nets (3.7 mW) and the clock
+tree (1.8 mW). The tree's estimate, from the layout tool's power report with
+release 1.1's activity, held on release 1.1's netlist, but on release 1.2's
+the tree saved only 0.7 mW more than release 1.0's settings (runs 46 and
+48), because the trees behind the gates took 2,881 sg13g2_inv_16 (10.5 mW).
+With inv_16 barred the tree drew 22.8 mW and the block 186.9 mW (run 47),
+at a mean arrival 0.09 ns later still. Release 1.2 draws 190.8 mW (run 48),
+1.2 mW inside the target.
+
+The gates move the clock. A gated register arrives about 0.85 ns after its
+gate's clock pin at the slow corner, and the clock tree stage delays every
+other register to the latest gated one, so the mean arrival over the
+registers is 0.228 ns later than release 1.1's at the slow corner, beyond the
+50 ps that the neighbours' budgets were drawn for (dseq integration notes,
+section Release 1.2).
+
 RTL freeze
 ----------
 
