@@ -508,3 +508,27 @@ did not reach the stage that gives the figure.
      - 0
      - 2,902,439 (with SRAMs)
      - `Power of release 1.1 and release 1.2 <12-power.rst>`_
+   * - 47
+     - 3f532f3 with an earlier form of release 1.2's layout settings
+     - release 1.2's RTL, synthesis to GDS in a scratch folder, inv_16 barred
+       from the tree; sign-off power alone: 186.9 mW
+     - +0.102
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 2,841,829 (with SRAMs)
+     - `Power of release 1.1 and release 1.2 <12-power.rst>`_
+   * - 48
+     - 4dc235d
+     - make release-1.2: release 1.2 from synthesis to GDS with its layout
+       settings; SIGNOFF FAIL on record alone (no row for release 1.2 in
+       runs/signoff.csv), 30 passed, power 190.8 mW; own checks pass but the
+       clock arrival (0.228 ns late) and the integration model, both listed
+     - +0.184 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 0
+     - 0
+     - 2,909,007 (with SRAMs)
+     - `Power of release 1.1 and release 1.2 <12-power.rst>`_
