@@ -316,8 +316,9 @@ signoff/pending lists it.
        and the equivalence of its routed netlist. Release 1.0's flow leaves
        CI, since make release rebuilds its DEF byte-equal.
      - the CI run
-     - passes: the CI run in a fresh clone ran release 1.2's flow and
-       checks
+     - passes: a CI run in a fresh clone of 67a1815 ran release 1.2's
+       flow and checks, 24 of 25 steps passing; the clock arrival step,
+       failing on P3's miss, passes as open since that miss is listed
    * - P6
      - A gated register that misses a restart slot keeps a stale error, sum
        or tap read, so a channel restarted or enabled in mid-traffic

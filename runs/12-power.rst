@@ -186,3 +186,48 @@ The miss stands in signoff/pending (arrival_1_2). Closing it needs gated
 registers that arrive no later than the plain ones, for example gates of
 fewer registers each, or a tree that reaches the gates about 0.3 ns earlier
 than its own balance does.
+
+Record and release bars (runs 49 and 50)
+----------------------------------------
+
+Run 48 failed only sign-off's record check, because runs/signoff.csv had no
+row for release 1.2, and a release run may not write one. Run 49 ran
+``signoff run signoff/dseq_1_2.toml --record`` with only the checks that
+give the recorded figures (bench, size, placement, slack, exceptions,
+constrained, sdc, power, routing and goals) on run 48's layout, which wrote
+14 figures (power_mw 190.816, setup_slack_ns 0.183593, hold_slack_ns
+0.068969), committed at 9e4ce19. Run 50 then ran sign-off with the release
+bars on the same layout: SIGNOFF PASS, 31 checks passed::
+
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  gatesim      24 of 24 items passed, 1125 s
+    PASS  mutants      2 of 2 items passed, 1168 s
+    PASS  power        4 of 4 items passed, 1169 s
+    PASS  ir           2 of 2 items passed, 2057 s
+    PASS  lvs          10 of 10 items passed, 2288 s
+    PASS  drc          3 of 3 items passed, 2588 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dseq_1_2: 31 passed; not applicable: frozen, levels, faults
+
+The density configuration on run 48's GDS found TM2.c alone, the chip's
+rule::
+
+    OPEN  drc          3 of 4 items passed, 2447 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
+
+The own checks on run 48's layout passed, the four-state reset, LANES = 4,
+sum wrap, LANES refusal, floorplan, scan shift through all eight chains,
+pin antenna data, reset tree spacing, the pins against release 1.1's LEF
+(LEF and routed DEF) and the port traces of all twelve bench runs among
+them. Two miss and are listed in signoff/pending: the clock arrival against
+release 1.1 (arrival_1_2, above) and the integration check, whose slow
+Liberty model is 0.139 ns optimistic on fec_soft_q[11] (integration_1_2).
+With the neighbours clocked at release 1.1's mean the views meet every
+budget: worst setup +0.329 ns at fec_valid, worst hold +0.120 ns at the
+s_axi outputs.
+
+Mutants: 49 of 51 caught, one set aside (scan_en inverted at a gate's test
+pin), one survivor, bit 21 of u_core.u_cm_error.modulus stuck at 0. That bit
+is set only when the square of the equalizer output reaches 2^29 (an output
+of at least 23,170), which no bench run reaches, and the locked bench
+cannot gain a run for it.

@@ -532,3 +532,25 @@ did not reach the stage that gives the figure.
      - 0
      - 2,909,007 (with SRAMs)
      - `Power of release 1.1 and release 1.2 <12-power.rst>`_
+   * - 49
+     - 9e4ce19
+     - signoff run --record on the checks that give the recorded figures,
+       run 48's layout: 14 figures written to runs/signoff.csv
+     - +0.184 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 0
+     - 0
+     - 2,909,007 (with SRAMs)
+     - `Power of release 1.1 and release 1.2 <12-power.rst>`_
+   * - 50
+     - 9e4ce19
+     - sign-off of release 1.2 with the release bars on run 48's layout:
+       SIGNOFF PASS, 31 passed; density TM2.c alone
+     - +0.184 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 0
+     - 0
+     - 2,909,007 (with SRAMs)
+     - `Power of release 1.1 and release 1.2 <12-power.rst>`_
