@@ -70,15 +70,17 @@ total and one every 24 cycles per channel.
 Sample input
 ------------
 
-A pair is accepted whenever smp_ready is high. The block keeps a FIFO of four
-pairs for each channel. A pair whose channel is disabled, or whose tag is at
-or above LANES, is accepted and dropped, and counted in that tag's DROPS
-register. When the FIFO of the pair's channel is full, the pair waits inside
-the block and smp_ready stays low until it can enter, which blocks pairs of
-every tag. A source that sends each channel at most one pair per round is
-never blocked. smp_ready is low while the core reset is asserted and until
-the restart that follows its release has finished (at most 100 clk cycles
-after rst_n rises).
+A pair is accepted whenever smp_ready is high. smp_ready is low in the cycle
+after each accepted pair, so the port takes at most one pair every two clk
+cycles. The block keeps a FIFO of four pairs for each channel. A pair whose
+channel is disabled, or whose tag is at or above LANES, is accepted and
+dropped, and counted in that tag's DROPS register. When the FIFO of the
+pair's channel is full, the pair waits inside the block and smp_ready stays
+low until it can enter, which blocks pairs of every tag. A source that sends
+each channel at most one pair per round, with a cycle between pairs, is never
+blocked. smp_ready is low while the core reset is asserted and until the
+restart that follows its release has finished (at most 100 clk cycles after
+rst_n rises).
 
 Symbol output
 -------------
@@ -107,8 +109,10 @@ address        name      access  fields
 0x080 + 4c     DROPS     RO      15:0 pairs dropped with tag c, saturating at 65535
 =============  ========  ======  =============================================================================
 
-c runs from 0 to 7. Enable bits and CHAN_CFG of channels at or above LANES
-read as zero and ignore writes. DROPS exists for all eight tags, so at
+c runs from 0 to 7. Enable bits, STATUS bits and CHAN_CFG of channels at or
+above LANES read as zero and ignore writes. A write to a read-only register,
+or to CHAN_CFG of a channel at or above LANES, completes with OKAY and changes
+nothing. DROPS exists for all eight tags, so at
 LANES = 4 the pairs tagged 4 to 7, which are always dropped, are counted
 there. PARAMS[23:16] gives the number of tap SRAMs, which equals LANES.
 Address bits 1:0 are ignored.
@@ -122,7 +126,9 @@ dseq specification, section Acquisition). Release 1.0 resets CHAN_CFG to
 mode CM, 64-QAM, mu_ff 10, mu_fb 12, kp 4, ki 12 (32'h0C04_0CA0), and a
 channel switched from that value by the mode bit alone does not acquire. A
 written step below 6 is stored as 6. Every register resets to its stated
-value on the core reset. The AXI reset alone changes no register.
+value on the core reset. The AXI reset alone changes no register. The
+restarts that follow a core reset end before the slave accepts requests
+again.
 
 Enable and restart
 ~~~~~~~~~~~~~~~~~~
@@ -133,10 +139,11 @@ section Restart). The restart slot takes no pair and sends no symbol.
 Clearing an enable bit empties the channel's FIFO and stops its slots. Every
 pair of that channel waiting inside the block when the bit clears, in its
 FIFO or at the port, is dropped and counted, so each accepted pair gives
-either one symbol or one count in DROPS. A pair
-for that channel accepted after the B response of the write that set the bit
-is kept. A pair accepted before the write's data transfer is dropped. Between
-the two the outcome for each pair is either, but it is one of the two.
+either one symbol or one count in DROPS. A pair for that channel accepted
+from the axi_clk edge at which bvalid of the write that set the bit first
+rises is kept. A pair accepted before the write's data transfer is dropped.
+Between the two, the pairs accepted before some clk edge are dropped and
+those after it are kept.
 Writing an enable bit with its current value does nothing.
 
 Configuration timing
@@ -145,7 +152,8 @@ Configuration timing
 A CHAN_CFG write reaches the channel's slots no later than its B response.
 A symbol uses the configuration present when its slot is issued, and a
 channel's slot is issued only once its pair is in the FIFO. A pair accepted
-after the B response therefore gives a symbol under the new configuration. A
+from the axi_clk edge at which bvalid first rises therefore gives a symbol
+under the new configuration. A
 pair that is still waiting in the FIFO while the write is made (behind
 backpressure, say) can give a symbol under either configuration, so software
 that needs the change at a known symbol stops the channel's pairs and waits
@@ -154,10 +162,13 @@ for its last symbol before it writes.
 Ordering of AXI requests
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave handles one request at a time. When a write (address and data) and
-a read are both waiting, the write is served first. A read address is taken
-only after an axi_clk cycle in which neither write channel is valid, so a
-master that keeps writing back to back delays its reads. A read returns the value
+The slave handles one request at a time. It chooses a read at the end
+of an axi_clk cycle in which it holds no request, arvalid is high and neither
+write channel is valid, and takes that read address from the next cycle on,
+before any write. So a write and a read offered together are served write
+first, a master that keeps writing back to back delays its reads, and a read
+chosen as rst_n falls is taken after the restart, before a write offered
+meanwhile. A read returns the value
 after every write whose B response was sent before the read's address was
 accepted. The slave takes a new address only after the response of the
 previous request has been accepted. Address and data of a write may arrive in
@@ -179,11 +190,12 @@ rst_n low                              smp_ready and fec_valid low at once. s_ax
                                        from flops that are reset through a clocked synchronizer.
                                        Symbols and pairs in the block are lost. Registers return to
                                        their reset values.
-AXI transfer accepted, then rst_n low  the transfer gets its response, with SLVERR if the response is
-                                       presented more than 3 clk cycles after rst_n fell. An earlier
-                                       OKAY means that the write reached the register before the reset
-                                       cleared it. A read served in the cycle in which rst_n falls may
-                                       return inconsistent STATUS or DROPS data.
+AXI transfer accepted, then rst_n low  the transfer gets its response during the reset, with SLVERR
+                                       if the response is presented more than 3 clk cycles after
+                                       rst_n fell. An earlier OKAY means that the write reached the
+                                       register before the reset cleared it. A read served in the
+                                       cycle in which rst_n falls may return inconsistent STATUS or
+                                       DROPS data.
 write half taken, then rst_n low       when only the address or only the data had been taken, the
                                        write completes with SLVERR once its other half arrives after
                                        the restart, and is not applied.

@@ -230,8 +230,12 @@ the mean of abs(u)^2 is below 6400 (64-QAM) or 1600 (256-QAM), in units of
 2^-24, and every decision equals the symbol sent three symbols before it, up
 to a quarter turn. The limits put half the decision distance at 4.5 standard
 deviations per axis. The reference model acquires both constellations this
-way on its test channel, which has four echoes, a carrier offset of 2e-4 of
-the symbol rate and 40 dB SNR. The testbench checks the 64-QAM sequence on
+way on its test channel. Its pulse is a raised cosine with roll-off 0.18
+(64-QAM) or 0.12 (256-QAM) at unit gain, with symbol n peaking on sample A of
+pair n. Echoes of 0.06-0.04j, 0.20+0.10j, -0.10+0.06j and 0.05-0.03j lie at
+-1, 1, 2 and 4 half symbols. The carrier offset is 2e-4 of the symbol rate
+and the SNR 40 dB. Its DD run is 1500 symbols (64-QAM) or 2000 (256-QAM), of
+which the last 500 are measured. The testbench checks the 64-QAM sequence on
 the block and makes the switch as software does, by reading CHAN_CFG and
 writing the value back with the mode bit set.
 
