@@ -40,8 +40,8 @@ kit_models="$sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram_models/RM_IHPSG1
 for file in $kit_models tests/port_trace_tb.sv scripts/port_trace_compare.py "$description"; do
     [ -f "$file" ] || cannot_run "missing $file"
 done
+[ -f "$reference/tb/dseq_tb.sv" ] || cannot_run "missing $reference/tb/dseq_tb.sv"
 for sources in "$reference" "$design"; do
-    [ -f "$sources/tb/dseq_tb.sv" ] || cannot_run "missing $sources/tb/dseq_tb.sv"
     ls "$sources"/rtl/*.v > /dev/null 2>&1 || cannot_run "no rtl in $sources/rtl"
 done
 
@@ -68,7 +68,8 @@ if [ -n "$patch_file" ]; then
     patch -s -p1 -d "$work" < "$patch_file" || cannot_run "$patch_file does not apply"
 fi
 
-# one file list a side: the sources' rtl and bench, the kit's SRAM and clock gate models, and the trace top
+# one file list a side: its rtl, the kit's SRAM and clock gate models, and the reference's bench and trace top.
+# both sides run the reference's bench, since a later release's copy may add phases that the reference fails
 file_list() {
     echo "+define+FUNCTIONAL"
     echo "+incdir+$2/tb"
@@ -80,7 +81,7 @@ file_list() {
     echo "tests/port_trace_tb.sv"
 }
 file_list "$reference/rtl" "$reference" > "$work/reference/files.f"
-file_list "$design_rtl" "$design" > "$work/design/files.f"
+file_list "$design_rtl" "$reference" > "$work/design/files.f"
 
 command=$(tool_command "simulate,FILE_LIST,port_trace_tb,1") || cannot_run "no simulation command in tools/tools.mk"
 [ -n "$command" ] || cannot_run "no simulation command in tools/tools.mk"
