@@ -435,9 +435,13 @@ chip:
   and of its routed DEF equal those of release 1.1's LEF in name, direction,
   layer, position and size (``make pins-1.2``). The antenna data of the pins
   follow the new routing and are renewed in the LEF.
-* Function and port behaviour are release 1.1's in every cycle of every
-  bench run (``make port-trace-1.2``). The registers keep their reset values
-  and the scan chains stay eight, of balanced length, stitched by location.
+* Function and port behaviour are release 1.1's in every cycle of every run
+  of release 1.1's bench (``make port-trace-1.2``), with one difference: when
+  axi_rst_n falls after the middle clk edge of an axi_clk cycle, release
+  1.2's slave takes nothing that its port refused at the next axi_clk edge,
+  where release 1.1's applies such a write (dseq interface, section Resets).
+  The registers keep their reset values and the scan chains stay eight, of
+  balanced length, stitched by location.
 * The clock arrives later. The mean arrival over the registers is 2.321 ns
   for clk and 2.342 ns for axi_clk at the slow corner, 1.506 and 1.453 ns at
   the typical corner and 1.046 and 0.971 ns at the fast corner, against

@@ -213,3 +213,9 @@ axi_rst_n released                     a request presented from the first axi_cl
 
 A write that was accepted before axi_rst_n fell either took full effect or
 none. A register never holds a mix of old and new bits.
+
+Releases 1.0 and 1.1 differ in one case. When axi_rst_n falls after the
+middle clk edge of an axi_clk cycle and a valid is still high at the next
+axi_clk edge, their slave takes that address, data or read address although
+its port shows the ready low, and a write so taken is applied. Release 1.2
+takes nothing at an edge where the port's ready is low.
