@@ -19,7 +19,8 @@ LAYOUT_COMMON = $(strip flow/settings.tcl flow/open.tcl constraints/func.sdc $(S
 
 .PHONY: all eco-1.1 sources-1.1 model-test-1.1 sources-1.2 model-test-1.2 route-1.2 gds-1.2 picture-1.2 views-1.2 \
 	views-commit-1.2 equiv-1.2 early-1.2 check-1.2 flow-check-1.2 pins-1.2 pins-routed-1.2 port-trace-1.2 \
-	insertion-delay-1.2 insertion-reference-1.1 ndr-spacing-1.2 own-checks-1.2 density-signoff-1.2 signoff-1.2 \
+	axi-reset-unmended-1.2 insertion-delay-1.2 insertion-reference-1.1 ndr-spacing-1.2 own-checks-1.2 \
+	density-signoff-1.2 signoff-1.2 \
 	release-1.2 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
 	equiv-1.1 views-1.1 views-commit-1.1 own-checks-1.1 density-signoff-1.1 extra-rules-1.1 signoff-1.1 release-1.1 \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
@@ -272,6 +273,8 @@ $(ECO_DIR)/equiv/eco/pass: $(ECO_DIR)/stamps/eco_equiv_layout.sha256 $(ECO_DIR)/
 R12_DIR := build/dseq_1_2
 R12_SOURCES := $(R12_DIR)/src
 R12_PATCHES := $(sort $(wildcard eco/release-1.2/*.patch))
+# the AXI slave's mend, which the bench's refused-write phases fail without
+R12_AXI_MEND := eco/release-1.2/05-axi-reset-handshake.patch
 R12_RTL := $(addprefix $(R12_SOURCES)/,$(RTL))
 sources-1.2: $(R12_SOURCES)/applied
 
@@ -493,6 +496,15 @@ own-checks-1.2: sources-1.1 sources-1.2
 		ARRIVAL_PENDING_KEY=arrival_1_2
 	$(MAKE) pins-1.2 pins-routed-1.2 port-trace-1.2
 
+# release 1.2's bench on a copy without the AXI slave's mend fails test=axi_reset, on the phases of a
+# write that the port refused as axi_rst_n fell
+axi-reset-unmended-1.2:
+	mkdir -p $(R12_FAULTS)
+	scripts/eco_sources.sh $(R12_FAULTS)/unmended $(ECO_PATCHES) $(filter-out $(R12_AXI_MEND),$(R12_PATCHES)) \
+		> $(R12_FAULTS)/unmended.log
+	scripts/bench_run.sh --sources $(R12_FAULTS)/unmended --work $(R12_FAULTS)/axi_reset +test=axi_reset +seed=6; \
+		test $$? -eq 1
+
 # each own check fails on its deliberate bad input
 faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(BUILD_DIR)/final.def $(integration_inputs) \
 	insertion-delay
@@ -534,7 +546,7 @@ faults: $(BUILD_DIR)/8_place.odb $(views_dir)/dseq.lef $(views_dir)/dseq.gds $(B
 # the checks against release 1.1 on their bad inputs: a LEF with clk two tracks along, an output that reads
 # zero while fec_valid is low, and release 1.1's own clock arrivals against a reference 0.1 ns later
 R12_FAULTS := $(R12_DIR)/checks/faults
-faults-1.2: sources-1.1 sources-1.2 $(ECO_DIR)/eco.odb
+faults-1.2: sources-1.1 sources-1.2 $(ECO_DIR)/eco.odb axi-reset-unmended-1.2
 	mkdir -p $(R12_FAULTS)
 	sed '/^  PIN clk$$/,/^  END clk$$/ s/RECT  1281.5 0 1281.7 0.72/RECT  1282.46 0 1282.66 0.72/' $(R11_LEF) \
 		> $(R12_FAULTS)/pin_moved.lef

@@ -52,6 +52,7 @@ function_checks_1_2() {
     step function-1.2 signoff run signoff/dseq_1_2.toml --only design,bench,coverage,mutants -j $function_threads \
         --out build/signoff/dseq_1_2.function
     step port-trace-1.2 make port-trace-1.2
+    step axi-reset-unmended-1.2 make axi-reset-unmended-1.2
     step lanes4-1.2 make sim-lanes4 $sources
     step sum-wrap-1.2 make sum-wrap $sources
     step lanes-refused-1.2 make lanes-refused $sources
