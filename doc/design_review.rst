@@ -263,7 +263,8 @@ signoff/pending lists it.
      - every bench run on release 1.2's RTL and netlists, and the port
        traces of every run against release 1.1's
      - passes: 16 of 16 bench items on the RTL and 24 of 24 on the
-       netlists (run 48), and equal port traces on all twelve runs
+       netlists (run 53), and equal port traces on all twelve runs of
+       release 1.1's bench
    * - P2
      - test=workload keeps all eight channels supplied, so nearly every slot
        carries a symbol and gating on bubbles alone saves almost nothing on
@@ -277,7 +278,7 @@ signoff/pending lists it.
        power by group and unit.
      - sign-off power on the workload, release 1.1 against release 1.2
        (runs, Power of release 1.1 and release 1.2)
-     - passes: 190.8 mW against 213.9 mW (run 48), 192 mW allowed
+     - passes: 191.3 mW against 213.9 mW (run 53), 192 mW allowed
    * - P3
      - A new clock tree can move the mean clock arrival at the registers from
        which the port budgets count. A chip built for release 1.1 clocks the
@@ -290,9 +291,10 @@ signoff/pending lists it.
        database.
      - make insertion-delay-1.2, and the integration check from release
        1.2's views
-     - open: the mean is 0.228 ns later at the slow corner
-       (signoff/pending, arrival_1_2). In a chip built for release 1.1 the
-       views still meet every neighbour's budget (fec_valid +0.329 ns)
+     - open: the mean is 0.317 ns later at the slow corner (run 53;
+       signoff/pending, arrival_1_2). In a chip built for release 1.1 the
+       views still meet every neighbour's budget (fec_decision[1] +0.532
+       ns)
    * - P4
      - The locked bench allows no new run and nothing inside dut, so a mutant
        of the gating logic that changes no port value (a gate open in every
@@ -302,7 +304,7 @@ signoff/pending lists it.
        the assertions cannot answer is recorded with its reason.
      - sign-off's mutants check on release 1.2's copy, and hand-made mutants
        of the enables
-     - passes: the mutants check catches 49 of 51 (run 48), one set
+     - passes: the mutants check catches 49 of 51 (run 53), one set
        aside at a gate's test pin; the survivor, a bit of the
        constant-modulus modulus that no run reaches, is data, not gating
        logic. Hand-made mutants of the enables fail on their assertions
@@ -316,9 +318,9 @@ signoff/pending lists it.
        and the equivalence of its routed netlist. Release 1.0's flow leaves
        CI, since make release rebuilds its DEF byte-equal.
      - the CI run
-     - passes: a CI run in a fresh clone of 67a1815 ran release 1.2's
-       flow and checks, 24 of 25 steps passing; the clock arrival step,
-       failing on P3's miss, passes as open since that miss is listed
+     - passes: a CI run in a fresh clone of 5df1558 ran release 1.2's
+       flow and checks, 26 of 26 steps passing, the clock arrival step
+       with P3's listed miss reported open
    * - P6
      - A gated register that misses a restart slot keeps a stale error, sum
        or tap read, so a channel restarted or enabled in mid-traffic
@@ -326,7 +328,7 @@ signoff/pending lists it.
      - serious
      - Every stage gate opens on restart slots as on symbol slots.
      - test=restart, test=enable_offsets, test=acquire_from_reset
-     - passes on release 1.2's RTL and netlists (run 48)
+     - passes on release 1.2's RTL and netlists (run 53)
    * - P7
      - With no output credit for many rounds every slot is a bubble, and the
        gated stages hold the last symbol's values until traffic resumes.
@@ -334,7 +336,7 @@ signoff/pending lists it.
      - Nothing reads a held value for a bubble slot. The first symbol after
        the stall loads every stage in its own cycles.
      - test=backpressure (two seeds), port traces against release 1.1
-     - passes on release 1.2's RTL and netlists (run 48)
+     - passes on release 1.2's RTL and netlists (run 53)
    * - P8
      - In scan shift a closed gate would stop its registers and break the
        chains.
@@ -343,7 +345,7 @@ signoff/pending lists it.
        enable, so it is open while the chains shift.
      - scan shift simulation through every chain of release 1.2's layout
        (make own-checks-1.2)
-     - passes: scan shift through all eight chains of run 48's
+     - passes: scan shift through all eight chains of run 53's
        layout
    * - P9
      - A reset of one domain alone must leave the gated registers in a state
@@ -355,4 +357,4 @@ signoff/pending lists it.
        gates open only for the restart slots.
      - test=core_reset, test=axi_reset, the four-state reset check on
        release 1.2's copy
-     - passes (run 48, and the four-state reset check)
+     - passes (run 53, and the four-state reset check)

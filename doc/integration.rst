@@ -427,7 +427,7 @@ Release 1.2
 Release 1.2 is a new layout of release 1.1's function, from its own
 synthesis to GDS, with clock gates on the registers that hold a value for
 several cycles and a clock tree of smaller cells, so that the block draws
-less power on the workload (190.8 mW against 213.9 mW, run 48; dseq
+less power on the workload (191.3 mW against 213.9 mW, run 53; dseq
 specification, section Power). Its views are in views/release-1.2/. For the
 chip:
 
@@ -442,19 +442,17 @@ chip:
   where release 1.1's applies such a write (dseq interface, section Resets).
   The registers keep their reset values and the scan chains stay eight, of
   balanced length, stitched by location.
-* The clock arrives later. The mean arrival over the registers is 2.321 ns
-  for clk and 2.342 ns for axi_clk at the slow corner, 1.506 and 1.453 ns at
-  the typical corner and 1.046 and 0.971 ns at the fast corner, against
+* The clock arrives later. The mean arrival over the registers is 2.410 ns
+  for clk and 2.393 ns for axi_clk at the slow corner, 1.559 and 1.497 ns at
+  the typical corner and 1.078 and 1.015 ns at the fast corner, against
   release 1.1's 2.093, 1.358 and 0.942 ns for clk. This misses the aim of
   50 ps (signoff/pending, arrival_1_2). Insertion delay stays within 3.0 ns
-  on every sink (at most 2.751 ns at the slow corner).
+  on every sink (at most 2.840 ns at the slow corner).
 * In a chip built for release 1.1, with the channelizer and the FEC clocked
   at release 1.1's mean arrival and the AXI master at axi_clk's, release
-  1.2's views meet every neighbour's budget: worst setup +0.329 ns at
-  fec_valid at the slow corner (+0.553 ns with the neighbours at release
-  1.2's own mean), worst hold +0.120 ns at the s_axi outputs at the fast
-  corner. The FEC side loses 0.22 ns of the slack that release 1.1 left.
-* The slow Liberty model is optimistic by up to 0.139 ns against flat timing
-  on fec_soft_q[11], whose register is clocked through the longest balancing
-  chain of the tree, beyond the project's 0.10 ns limit (signoff/pending,
-  integration_1_2). The fast model is within it.
+  1.2's views meet every neighbour's budget: worst setup +0.532 ns at
+  fec_decision[1] at the slow corner, worst hold +0.123 ns at fec_ready at
+  the fast corner. With the neighbours at release 1.2's own mean, the worst
+  are +0.565 ns setup at fec_ready and +0.059 ns hold at the s_axi outputs.
+* The Liberty models are within 0.085 ns of flat timing on every port
+  group (slow corner, s_axi_rdata[25]), inside the project's 0.10 ns limit.

@@ -111,11 +111,11 @@ address        name      access  fields
 
 c runs from 0 to 7. Enable bits, STATUS bits and CHAN_CFG of channels at or
 above LANES read as zero and ignore writes. A write to a read-only register,
-or to CHAN_CFG of a channel at or above LANES, completes with OKAY and changes
-nothing. DROPS exists for all eight tags, so at
-LANES = 4 the pairs tagged 4 to 7, which are always dropped, are counted
-there. PARAMS[23:16] gives the number of tap SRAMs, which equals LANES.
-Address bits 1:0 are ignored.
+or to CHAN_CFG of a channel at or above LANES, completes with OKAY and
+changes nothing. DROPS exists for all eight tags, so at LANES = 4 the pairs
+tagged 4 to 7, which are always dropped, are counted there. PARAMS[23:16]
+gives the number of tap SRAMs, which equals LANES. Address bits 1:0 are
+ignored.
 
 From release 1.1 on, CHAN_CFG resets to mode CM, 64-QAM, mu_ff 6, mu_fb 7,
 kp 3, ki 12 (32'h0C03_0760), the value in the table. This is the setting
@@ -143,36 +143,34 @@ either one symbol or one count in DROPS. A pair for that channel accepted
 from the axi_clk edge at which bvalid of the write that set the bit first
 rises is kept. A pair accepted before the write's data transfer is dropped.
 Between the two, the pairs accepted before some clk edge are dropped and
-those after it are kept.
-Writing an enable bit with its current value does nothing.
+those after it are kept. Writing an enable bit with its current value does
+nothing.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
-A CHAN_CFG write reaches the channel's slots no later than its B response.
-A symbol uses the configuration present when its slot is issued, and a
+A CHAN_CFG write reaches the channel's slots no later than its B response. A
+symbol uses the configuration present when its slot is issued, and a
 channel's slot is issued only once its pair is in the FIFO. A pair accepted
 from the axi_clk edge at which bvalid first rises therefore gives a symbol
-under the new configuration. A
-pair that is still waiting in the FIFO while the write is made (behind
-backpressure, say) can give a symbol under either configuration, so software
-that needs the change at a known symbol stops the channel's pairs and waits
-for its last symbol before it writes.
+under the new configuration. A pair that is still waiting in the FIFO while
+the write is made (behind backpressure, say) can give a symbol under either
+configuration, so software that needs the change at a known symbol stops the
+channel's pairs and waits for its last symbol before it writes.
 
 Ordering of AXI requests
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave handles one request at a time. It chooses a read at the end
-of an axi_clk cycle in which it holds no request, arvalid is high and neither
-write channel is valid, and takes that read address from the next cycle on,
-before any write. So a write and a read offered together are served write
-first, a master that keeps writing back to back delays its reads, and a read
-chosen as rst_n falls is taken after the restart, before a write offered
-meanwhile. A read returns the value
-after every write whose B response was sent before the read's address was
-accepted. The slave takes a new address only after the response of the
-previous request has been accepted. Address and data of a write may arrive in
-either order or together.
+The slave handles one request at a time. It chooses a read at the end of an
+axi_clk cycle in which it holds no request, arvalid is high and neither write
+channel is valid, and takes that read address from the next cycle on, before
+any write. So a write and a read offered together are served write first, a
+master that keeps writing back to back delays its reads, and a read chosen as
+rst_n falls is taken after the restart, before a write offered meanwhile. A
+read returns the value after every write whose B response was sent before the
+read's address was accepted. The slave takes a new address only after the
+response of the previous request has been accepted. Address and data of a
+write may arrive in either order or together.
 
 Resets
 ------

@@ -544,15 +544,15 @@ release 1.1's activity, held on release 1.1's netlist, but on release 1.2's
 the tree saved only 0.7 mW more than release 1.0's settings (runs 46 and
 48), because the trees behind the gates took 2,881 sg13g2_inv_16 (10.5 mW).
 With inv_16 barred the tree drew 22.8 mW and the block 186.9 mW (run 47),
-at a mean arrival 0.09 ns later still. Release 1.2 draws 190.8 mW (run 48),
-1.2 mW inside the target.
+at a mean arrival 0.09 ns later still. Release 1.2 draws 191.3 mW (run 53),
+0.7 mW inside the target.
 
 The gates move the clock. A gated register arrives about 0.85 ns after its
 gate's clock pin at the slow corner, and the clock tree stage delays every
 other register to the latest gated one, so the mean arrival over the
-registers is 0.228 ns later than release 1.1's at the slow corner, beyond the
-50 ps that the neighbours' budgets were drawn for (dseq integration notes,
-section Release 1.2).
+registers is 0.317 ns later than release 1.1's at the slow corner (run 53),
+beyond the 50 ps that the neighbours' budgets were drawn for (dseq
+integration notes, section Release 1.2).
 
 RTL freeze
 ----------
