@@ -554,3 +554,38 @@ did not reach the stage that gives the figure.
      - 0
      - 2,909,007 (with SRAMs)
      - `Power of release 1.1 and release 1.2 <12-power.rst>`_
+   * - 51
+     - c29eddc
+     - release 1.2 with the AXI slave's mend (patches 5 and 6), synthesis to
+       GDS and views in a working tree; sign-off slack and power: 191.3 mW;
+       own checks pass but the clock arrival (0.317 ns late, listed)
+     - +0.184 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - 2,878,917 (with SRAMs)
+     - `The AXI slave's reset handshake <13-axi-reset.rst>`_
+   * - 52
+     - c29eddc
+     - signoff run --record on the checks that give the recorded figures,
+       run 51's layout: release 1.2's row of runs/signoff.csv renewed
+     - +0.184 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - 2,878,917 (with SRAMs)
+     - `The AXI slave's reset handshake <13-axi-reset.rst>`_
+   * - 53
+     - 5df1558
+     - make release-1.2 from a clean checkout with an empty build, final DEF
+       byte-equal to run 51's: SIGNOFF PASS with the release bars, 31
+       passed; density TM2.c alone; own checks pass but the clock arrival
+     - +0.184 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - 2,878,917 (with SRAMs)
+     - `The AXI slave's reset handshake <13-axi-reset.rst>`_
