@@ -472,10 +472,14 @@ pins-1.2: views-1.2
 pins-routed-1.2: route-1.2
 	python3 scripts/pins_compare.py $(R11_LEF) $(R12_DIR)/final.def
 
-# every port in every cycle of every bench run, on release 1.2's RTL against release 1.1's
+# every port in every cycle of every bench run, on release 1.2's RTL against release 1.1's with the two
+# patches of release 1.2 that change the AXI slave's timing and the reads of STATUS and DROPS
+R12_TIMING_PATCHES := $(R12_AXI_MEND) eco/release-1.2/07-clk-side-crossing-resets.patch
+R12_TRACE_REFERENCE := $(R12_DIR)/checks/port_trace_reference
 port-trace-1.2: sources-1.1 sources-1.2
-	scripts/port_trace.sh --work $(R12_DIR)/checks/port_trace --reference $(ECO_SOURCES) --design $(R12_SOURCES) \
-		--runs-from design_1_2.json
+	scripts/eco_sources.sh $(R12_TRACE_REFERENCE) $(ECO_PATCHES) $(R12_TIMING_PATCHES) > $(R12_TRACE_REFERENCE).log
+	scripts/port_trace.sh --work $(R12_DIR)/checks/port_trace --reference $(R12_TRACE_REFERENCE) \
+		--design $(R12_SOURCES) --runs-from design_1_2.json
 
 # mean clock arrivals at each corner within 50 ps of release 1.1's, whose figures stand in a committed
 # reference that insertion-reference-1.1 writes from release 1.1's final database
