@@ -412,6 +412,13 @@ CHECKS_DIR := $(FINAL_DIR)/checks
 model-test:
 	python3 model/test_model.py
 
+# the acquisition sequence of the specification and the reference model's own run, on seeds 1 to 1300 of the
+# model's channel generator
+acquisition-sweep:
+	mkdir -p $(BUILD_DIR)/checks
+	python3 scripts/acquisition_sweep.py --jobs $(THREADS) > $(BUILD_DIR)/checks/acquisition_sweep.txt
+	cat $(BUILD_DIR)/checks/acquisition_sweep.txt
+
 model-test-1.1: $(ECO_SOURCES)/applied
 	python3 $(ECO_SOURCES)/model/test_model.py
 
