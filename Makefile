@@ -20,7 +20,7 @@ LAYOUT_COMMON = $(strip flow/settings.tcl flow/open.tcl constraints/func.sdc $(S
 .PHONY: all eco-1.1 sources-1.1 model-test-1.1 sources-1.2 model-test-1.2 route-1.2 gds-1.2 picture-1.2 views-1.2 \
 	views-commit-1.2 equiv-1.2 early-1.2 check-1.2 flow-check-1.2 pins-1.2 pins-routed-1.2 port-trace-1.2 \
 	axi-reset-unmended-1.2 insertion-delay-1.2 insertion-reference-1.1 ndr-spacing-1.2 own-checks-1.2 \
-	density-signoff-1.2 signoff-1.2 \
+	density-signoff-1.2 signoff-1.2 reset-reach reset-reach-1.1 reset-reach-1.2 acquisition-sweep \
 	release-1.2 synth floorplan place clock_tree global_route detail_route eco metal_fill route gds picture congestion-picture \
 	equiv-1.1 views-1.1 views-commit-1.1 own-checks-1.1 density-signoff-1.1 extra-rules-1.1 signoff-1.1 release-1.1 \
 	early check flow-check equiv equiv-place views views-commit antenna-check density-report model-test bench sim-lanes4 sum-wrap \
@@ -452,6 +452,19 @@ insertion-delay: $(FINAL_DIR)/$(FINAL_DB).odb
 		$(if $(ARRIVAL_REFERENCE),--reference $(ARRIVAL_REFERENCE) )$(if $(ARRIVAL_PENDING_KEY),--pending-key \
 		$(ARRIVAL_PENDING_KEY) )$(FINAL_DIR)/$(FINAL_DB).odb
 
+# the reset ports followed forward through every asynchronous clear to the data inputs that they reach, on
+# the synthesized netlist in functional mode. no register so reached, nor one cleared at once, may feed the
+# other clock domain.
+inputs_reset_reach = $(FINAL_DIR)/synth/synth.v scripts/reset_reach.tcl flow/settings.tcl constraints/func.sdc \
+	$(SRAM_LIBS)
+reset-reach: $(CHECKS_DIR)/reset_reach.pass
+
+$(CHECKS_DIR)/reset_reach.pass: $(FINAL_DIR)/stamps/reset_reach.sha256
+	@rm -f $@
+	$(call run,RESET_REACH_NETLIST=$(FINAL_DIR)/synth/synth.v RESET_REACH_REPORT=$(CHECKS_DIR)/reset_reach.txt \
+		$(call layout_stage,scripts/reset_reach.tcl),reset_reach,$(FINAL_DIR))
+	@touch $@
+
 # the chains are stitched in release 1.0's build, and an ECO keeps them
 scan-shift: $(FINAL_DIR)/$(FINAL_DB).odb
 	scripts/scan_shift_sim.sh --work $(CHECKS_DIR)/scan_shift --chains $(BUILD_DIR)/reports/scan_chains.txt \
@@ -501,11 +514,14 @@ insertion-reference-1.1: $(ECO_DIR)/eco.odb
 	python3 scripts/clock_arrival_compare.py --write $(R11_ARRIVALS) --by "make insertion-reference-1.1" \
 		$(ECO_DIR)/checks/insertion_reference
 
+reset-reach-1.2: sources-1.2
+	$(MAKE) reset-reach $(r12_make)
+
 # release 1.0's own checks on release 1.2's layout and copy, then those against release 1.1
 own-checks-1.2: sources-1.1 sources-1.2
 	$(MAKE) own-checks $(r12_make) SOURCES=$(R12_SOURCES) ARRIVAL_REFERENCE=$(R11_ARRIVALS) \
 		ARRIVAL_PENDING_KEY=arrival_1_2
-	$(MAKE) pins-1.2 pins-routed-1.2 port-trace-1.2
+	$(MAKE) pins-1.2 pins-routed-1.2 port-trace-1.2 reset-reach-1.2
 
 # release 1.2's bench on a copy without the AXI slave's mend fails test=axi_reset, on the phases of a
 # write that the port refused as axi_rst_n fell
@@ -565,6 +581,15 @@ faults-1.2: sources-1.1 sources-1.2 $(ECO_DIR)/eco.odb axi-reset-unmended-1.2
 	python3 scripts/pins_compare.py $(R11_LEF) $(R12_FAULTS)/pin_moved.lef; test $$? -eq 1
 	scripts/port_trace.sh --work $(R12_FAULTS)/port_trace --reference $(ECO_SOURCES) --design $(R12_SOURCES) \
 		--runs-from design_1_2.json --rtl-patch tests/faults/port_trace_idle_decision.patch; test $$? -eq 1
+	rm -rf $(R12_FAULTS)/reset_reach
+	mkdir -p $(R12_FAULTS)/reset_reach/synth
+	cp -r $(R12_SOURCES)/rtl $(R12_FAULTS)/reset_reach/rtl
+	patch -s -p1 -d $(R12_FAULTS)/reset_reach < tests/faults/reset_reach_take_payload.patch
+	BUILD_DIR=$(R12_DIR) $(call synthesize,$(R12_FAULTS)/reset_reach/synth,$(addprefix $(R12_FAULTS)/reset_reach/,$(RTL))) \
+		> $(R12_FAULTS)/reset_reach/synth.log
+	BUILD_DIR=$(R12_DIR) RESET_REACH_NETLIST=$(R12_FAULTS)/reset_reach/synth/synth.v \
+		RESET_REACH_REPORT=$(R12_FAULTS)/reset_reach/reset_reach.txt $(call layout_stage,scripts/reset_reach.tcl); \
+		test $$? -eq 1
 	awk '/^#/ {print; next} {printf "%s %s %.3f\n", $$1, $$2, $$3 + 0.1}' $(R11_ARRIVALS) > $(R12_FAULTS)/arrivals_later.txt
 	ln -sf final.spef $(ECO_DIR)/final_typ.spef
 	scripts/insertion_delay.sh --work $(R12_FAULTS)/insertion_delay --spef $(ECO_DIR)/final_CORNER.spef \
@@ -605,6 +630,9 @@ equiv-1.1: $(ECO_DIR)/equiv/synth/pass $(ECO_DIR)/equiv/eco/pass
 
 own-checks-1.1: sources-1.1
 	$(MAKE) own-checks FINAL_DIR=$(ECO_DIR) FINAL_DB=eco SOURCES=$(ECO_SOURCES)
+
+reset-reach-1.1: sources-1.1
+	$(MAKE) reset-reach FINAL_DIR=$(ECO_DIR)
 
 signoff-1.1: eco-1.1 views-1.1 equiv-1.1
 	signoff run signoff/dseq_1_1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/dseq_1_1

@@ -68,6 +68,7 @@ layout_checks_1_2() {
     step routed-1.2 make flow-check-1.2 THREADS=$layout_threads
     step arrival-1.2 make insertion-delay-1.2 THREADS=$layout_threads
     step pins-1.2 make pins-routed-1.2
+    step reset-reach-1.2 make reset-reach-1.2 THREADS=$layout_threads
     step reset-spacing-1.2 make ndr-spacing-1.2
     step equivalence-1.2 make equiv-1.2 THREADS=$layout_threads
 }
