@@ -124,6 +124,7 @@ proc zone_of {inst} {
 # registers behind a clock gate count in the zone of their gate. the gates form a zone of their own unless
 # clock_gates_in_zones is set, which hangs the gates of each zone on its own branch.
 set gates_in_zones [expr {[info exists clock_gates_in_zones] && $clock_gates_in_zones}]
+set hub_zones [expr {$gates_in_zones && [info exists hub_gate_zones] ? $hub_gate_zones : {}}]
 set zone_gates [dict create]
 set clk_net [$block findNet clk]
 set sram_clocks {}
@@ -146,11 +147,12 @@ foreach iterm [$clk_net getITerms] {
     }
     dict lappend zone_sinks $zone $iterm
     if {$gate} {
+        set group [expr {$zone in $hub_zones ? "${zone}_gates" : $zone}]
         set gated [[$inst findITerm GCLK] getNet]
         lappend gated_nets [$gated getName]
         foreach load [$gated getITerms] {
             if {[$load isInputSignal]} {
-                dict lappend zone_registers $zone [$load getName]
+                dict lappend zone_registers $group [$load getName]
             }
         }
     } else {
@@ -158,7 +160,13 @@ foreach iterm [$clk_net getITerms] {
     }
 }
 dict for {zone sinks} $zone_sinks {
-    puts "clock tree: $zone has [llength $sinks] clk sinks and [llength [dict get $zone_registers $zone]] registers"
+    set count [expr {[dict exists $zone_registers $zone] ? [llength [dict get $zone_registers $zone]] : 0}]
+    puts "clock tree: $zone has [llength $sinks] clk sinks and $count registers"
+}
+foreach zone $hub_zones {
+    if {[dict exists $zone_registers ${zone}_gates]} {
+        puts "clock tree: ${zone}_gates has [llength [dict get $zone_registers ${zone}_gates]] registers"
+    }
 }
 
 # the tile regions steered placement only. the tree builder keeps its cells out of region rows, so they
@@ -224,12 +232,15 @@ dict for {junction zones} $junction_zones {
 # gates of a zone
 # the tree builder would hang every gate of a zone right on the branch driver, since the registers behind
 # a gate come a gate and a tree later, and many gates break the fanout limit there. the gates of a zone
-# therefore share one driver at their centre, which the branch tree takes as a single sink.
+# therefore share one driver at their centre, which the branch tree takes as a single sink. the zones of
+# hub_gate_zones lie beside the hub and hold most gated registers, so their gates' driver hangs on the hub
+# itself and their gated registers are balanced as a zone of their own.
 set collector_nets {}
 dict for {zone gates} $zone_gates {
     lassign [centre $gates] x y
     set collector_net [odb::dbNet_create $block clock_${zone}_gates_net]
-    new_buffer $trunk_cell clock_${zone}_gates [$block findNet clock_${zone}_net] $collector_net $x $y
+    set source [expr {$zone in $hub_zones ? $hub_net : [$block findNet clock_${zone}_net]}]
+    new_buffer $trunk_cell clock_${zone}_gates $source $collector_net $x $y
     foreach iterm $gates {
         $iterm disconnect
         $iterm connect $collector_net
@@ -258,9 +269,14 @@ if {[info exists clock_sink_slew]} {
 }
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
     -no_tree_balance {*}$tree_options
+# the trees to the gates are few and short, and larger cells there take delay off every gated register
 if {[llength $collector_nets]} {
+    set collector_options $tree_options
+    if {[info exists clock_gate_tree_cells]} {
+        set collector_options [list -buf_list $clock_gate_tree_cells -max_slew $clock_sink_slew]
+    }
     clock_tree_synthesis -clk_nets $collector_nets -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
-        -no_tree_balance {*}$tree_options
+        -no_tree_balance {*}$collector_options
 }
 clock_tree_synthesis -clk_nets $branch_nets -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
     -no_tree_balance {*}$tree_options
@@ -274,25 +290,80 @@ estimate_parasitics -placement
 # branch balance
 # a branch whose registers are reached earlier than the latest branch gets buffers ahead of its driver,
 # as many as the gap holds, until all branches agree within half a buffer
-for {set round 1} {$round <= $balance_rounds} {incr round} {
+if {[info exists balance_fixed_target] && $balance_fixed_target} {
+    # the target is the latest zone of the first reading, and that zone gets nothing. the other zones take
+    # one pad a round while half their next step fits below the target. the first pad drives the branch
+    # driver's large input and takes about twice a chained pad's delay, so a zone's next step is taken from
+    # what its pads gave. the pad beside each driver is then sized to land its zone nearest the target.
     set means {}
     dict for {zone registers} $zone_registers {
         dict set means $zone [mean_arrival $registers]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set padded 0
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set heads [dict create]
+    set pad_counts [dict create]
+    set next_steps [dict create]
     dict for {zone mean} $means {
-        puts [format "clock tree: round %d %s mean arrival %.3f ns" $round $zone $mean]
-        set count [expr {int(($latest - $mean) / $balance_step + 0.25)}]
-        if {$count > 0} {
-            pad_ahead clock_${zone}_pad_$round [$block findInst clock_$zone] $count
-            incr padded
+        dict set heads $zone [$block findInst clock_$zone]
+        dict set pad_counts $zone 0
+        dict set next_steps $zone [expr {2 * $balance_step}]
+    }
+    set first_pads [dict create]
+    for {set round 1} {$round <= $balance_pad_limit} {incr round} {
+        set padded {}
+        dict for {zone mean} $means {
+            puts [format "clock tree: round %d %s mean arrival %.3f ns against %.3f ns" $round $zone $mean $target]
+            if {$target - $mean <= [dict get $next_steps $zone] / 2} {
+                continue
+            }
+            set pad [buffer_ahead $pad_cell clock_${zone}_pad_$round [dict get $heads $zone]]
+            dict set heads $zone $pad
+            if {![dict exists $first_pads $zone]} {
+                dict set first_pads $zone $pad
+            }
+            dict incr pad_counts $zone
+            lappend padded $zone
+        }
+        if {![llength $padded]} {
+            break
+        }
+        estimate_parasitics -placement
+        foreach zone $padded {
+            set mean [mean_arrival [dict get $zone_registers $zone]]
+            set step [expr {$mean - [dict get $means $zone]}]
+            if {[dict get $pad_counts $zone] == 1} {
+                set step [expr {$step / 2}]
+            }
+            dict set next_steps $zone $step
+            dict set means $zone $mean
         }
     }
-    if {!$padded} {
-        break
+    dict for {zone pad} $first_pads {
+        set mean [trim_pad $pad [dict get $zone_registers $zone] $target]
+        puts [format "clock tree: %s has %d pads and a mean arrival of %.3f ns against %.3f ns" \
+            $zone [dict get $pad_counts $zone] $mean $target]
     }
-    estimate_parasitics -placement
+} else {
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+        set means {}
+        dict for {zone registers} $zone_registers {
+            dict set means $zone [mean_arrival $registers]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set padded 0
+        dict for {zone mean} $means {
+            puts [format "clock tree: round %d %s mean arrival %.3f ns" $round $zone $mean]
+            set count [expr {int(($latest - $mean) / $balance_step + 0.25)}]
+            if {$count > 0} {
+                pad_ahead clock_${zone}_pad_$round [$block findInst clock_$zone] $count
+                incr padded
+            }
+        }
+        if {!$padded} {
+            break
+        }
+        estimate_parasitics -placement
+    }
 }
 # drivers over the fanout limit
 # the tree builder can hang more than clock_fanout subtrees on a branch driver. such a driver gets a twin

@@ -19,3 +19,14 @@ set clock_gates_in_zones 1
 set clock_mean_target 2.093
 set clock_mean_offset 0.100
 set pad_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# zone balance
+# each zone is padded toward the latest zone of the first reading, which keeps its place and so sets the
+# mean, one pad at a time and with the pad beside each driver sized last. the gates of the spine halves and
+# of the west window channel hang on the hub, since they hold most gated registers, which come a gate and a
+# second tree behind their gate, and would otherwise set a target 0.3 ns later. the trees to the gates take
+# larger cells for the same reason.
+set balance_fixed_target 1
+set balance_pad_limit 12
+set hub_gate_zones {spine_north spine_south channel_west}
+set clock_gate_tree_cells {sg13g2_inv_8 sg13g2_inv_16}
