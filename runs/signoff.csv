@@ -28,16 +28,16 @@ dseq_1_1,synth_cells,125841
 dseq_1_1,timed_endpoints,81767
 dseq_1_1,wire_length_um,7.39313e+06
 dseq_1_2,bench_cycles_per_symbol,3
-dseq_1_2,cell_area_um2,2.27305e+06
+dseq_1_2,cell_area_um2,2.27515e+06
 dseq_1_2,core_area_um2,4.45669e+06
 dseq_1_2,die_area_um2,4.54977e+06
-dseq_1_2,excepted_endpoints,1309
+dseq_1_2,excepted_endpoints,1241
 dseq_1_2,exceptions,8
-dseq_1_2,hold_slack_ns,0.091284
+dseq_1_2,hold_slack_ns,0.111047
 dseq_1_2,max_delays_ns,46.666
 dseq_1_2,period_ns,6.666
-dseq_1_2,power_mw,191.292
-dseq_1_2,setup_slack_ns,0.184452
-dseq_1_2,synth_cells,124578
-dseq_1_2,timed_endpoints,82000
-dseq_1_2,wire_length_um,7.42753e+06
+dseq_1_2,power_mw,190.403
+dseq_1_2,setup_slack_ns,0.199163
+dseq_1_2,synth_cells,124705
+dseq_1_2,timed_endpoints,82095
+dseq_1_2,wire_length_um,7.28996e+06
