@@ -161,9 +161,16 @@ signoff/pending lists it.
      - serious
      - A second synchronizer with clocked assertion and release resets every
        flop that feeds the other domain and the logic feeding it. The reset
-       pulse is at least 4 axi_clk cycles.
-     - ``test=core_reset``, ``test=axi_reset``
-     - passes
+       pulse is at least 4 axi_clk cycles. From release 1.2 on, no
+       asynchronous assertion reaches such a flop's logic by any path: the
+       slave's take terms set only axi_clk flops and the request leaves a
+       cycle later, and the clk side reads core_busy, STATUS and DROPS
+       through clocked copies.
+     - ``test=core_reset``, ``test=axi_reset``, and ``make reset-reach`` on
+       each release's synthesized netlist
+     - passes on release 1.2 (run 56). Releases 1.0 and 1.1 fail the reach
+       check at core_ready and response_data[15:0] and keep both paths
+       (signoff/pending, reset_reach)
    * - L1
      - The core reset reaches tile 2 through a chain of about 40 buffers that
        turns back on itself, and misses recovery by 0.121 ns at sign-off
@@ -261,9 +268,10 @@ signoff/pending lists it.
        stage's cycle, and an assertion compares it with those flags counted
        in cycles from issue.
      - every bench run on release 1.2's RTL and netlists, and the port
-       traces of every run against release 1.1's
+       traces of every run against release 1.1's RTL with release 1.2's two
+       AXI timing patches
      - passes: 16 of 16 bench items on the RTL and 24 of 24 on the
-       netlists (run 53), and equal port traces on all twelve runs of
+       netlists (run 56), and equal port traces on all twelve runs of
        release 1.1's bench
    * - P2
      - test=workload keeps all eight channels supplied, so nearly every slot
@@ -278,23 +286,24 @@ signoff/pending lists it.
        power by group and unit.
      - sign-off power on the workload, release 1.1 against release 1.2
        (runs, Power of release 1.1 and release 1.2)
-     - passes: 191.3 mW against 213.9 mW (run 53), 192 mW allowed
+     - passes: 190.4 mW against 213.9 mW (run 56), 192 mW allowed
    * - P3
      - A new clock tree can move the mean clock arrival at the registers from
        which the port budgets count. A chip built for release 1.1 clocks the
        neighbours at release 1.1's mean, so a mean 0.3 ns earlier cuts
        fec_ready's 2.14 ns inside the block to 1.84 ns.
      - serious
-     - The tree stage pads its root to a target mean, and the mean arrival of
+     - The tree stage balances its zones to a fixed target without
+       overshoot, drives the gates of the spine and the west window channel
+       from the hub, and pads its root to a target mean. The mean arrival of
        clk and of axi_clk at each corner must stay within 50 ps of release
        1.1's, read from a reference written from release 1.1's final
        database.
      - make insertion-delay-1.2, and the integration check from release
        1.2's views
-     - open: the mean is 0.317 ns later at the slow corner (run 53;
-       signoff/pending, arrival_1_2). In a chip built for release 1.1 the
-       views still meet every neighbour's budget (fec_decision[1] +0.532
-       ns)
+     - passes: within 45 ps at every corner for both clocks (run 56). In a
+       chip built for release 1.1 the views meet every neighbour's budget
+       (fec_ready +0.675 ns setup, s_axi_rdata[1] +0.042 ns hold)
    * - P4
      - The locked bench allows no new run and nothing inside dut, so a mutant
        of the gating logic that changes no port value (a gate open in every
@@ -304,7 +313,7 @@ signoff/pending lists it.
        the assertions cannot answer is recorded with its reason.
      - sign-off's mutants check on release 1.2's copy, and hand-made mutants
        of the enables
-     - passes: the mutants check catches 49 of 51 (run 53), one set
+     - passes: the mutants check catches 49 of 51 (run 56), one set
        aside at a gate's test pin; the survivor, a bit of the
        constant-modulus modulus that no run reaches, is data, not gating
        logic. Hand-made mutants of the enables fail on their assertions
@@ -328,7 +337,7 @@ signoff/pending lists it.
      - serious
      - Every stage gate opens on restart slots as on symbol slots.
      - test=restart, test=enable_offsets, test=acquire_from_reset
-     - passes on release 1.2's RTL and netlists (run 53)
+     - passes on release 1.2's RTL and netlists (run 56)
    * - P7
      - With no output credit for many rounds every slot is a bubble, and the
        gated stages hold the last symbol's values until traffic resumes.
@@ -336,7 +345,7 @@ signoff/pending lists it.
      - Nothing reads a held value for a bubble slot. The first symbol after
        the stall loads every stage in its own cycles.
      - test=backpressure (two seeds), port traces against release 1.1
-     - passes on release 1.2's RTL and netlists (run 53)
+     - passes on release 1.2's RTL and netlists (run 56)
    * - P8
      - In scan shift a closed gate would stop its registers and break the
        chains.
@@ -345,7 +354,7 @@ signoff/pending lists it.
        enable, so it is open while the chains shift.
      - scan shift simulation through every chain of release 1.2's layout
        (make own-checks-1.2)
-     - passes: scan shift through all eight chains of run 53's
+     - passes: scan shift through all eight chains of run 56's
        layout
    * - P9
      - A reset of one domain alone must leave the gated registers in a state
@@ -357,4 +366,4 @@ signoff/pending lists it.
        gates open only for the restart slots.
      - test=core_reset, test=axi_reset, the four-state reset check on
        release 1.2's copy
-     - passes (run 53, and the four-state reset check)
+     - passes (run 56, and the four-state reset check)

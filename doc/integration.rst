@@ -427,7 +427,7 @@ Release 1.2
 Release 1.2 is a new layout of release 1.1's function, from its own
 synthesis to GDS, with clock gates on the registers that hold a value for
 several cycles and a clock tree of smaller cells, so that the block draws
-less power on the workload (191.3 mW against 213.9 mW, run 53; dseq
+less power on the workload (190.4 mW against 213.9 mW, run 56; dseq
 specification, section Power). Its views are in views/release-1.2/. For the
 chip:
 
@@ -435,24 +435,28 @@ chip:
   and of its routed DEF equal those of release 1.1's LEF in name, direction,
   layer, position and size (``make pins-1.2``). The antenna data of the pins
   follow the new routing and are renewed in the LEF.
-* Function and port behaviour are release 1.1's in every cycle of every run
-  of release 1.1's bench (``make port-trace-1.2``), with one difference: when
-  axi_rst_n falls after the middle clk edge of an axi_clk cycle, release
-  1.2's slave takes nothing that its port refused at the next axi_clk edge,
-  where release 1.1's applies such a write (dseq interface, section Resets).
-  The registers keep their reset values and the scan chains stay eight, of
-  balanced length, stitched by location.
-* The clock arrives later. The mean arrival over the registers is 2.410 ns
-  for clk and 2.393 ns for axi_clk at the slow corner, 1.559 and 1.497 ns at
-  the typical corner and 1.078 and 1.015 ns at the fast corner, against
-  release 1.1's 2.093, 1.358 and 0.942 ns for clk. This misses the aim of
-  50 ps (signoff/pending, arrival_1_2). Insertion delay stays within 3.0 ns
-  on every sink (at most 2.840 ns at the slow corner).
-* In a chip built for release 1.1, with the channelizer and the FEC clocked
-  at release 1.1's mean arrival and the AXI master at axi_clk's, release
-  1.2's views meet every neighbour's budget: worst setup +0.532 ns at
-  fec_decision[1] at the slow corner, worst hold +0.123 ns at fec_ready at
-  the fast corner. With the neighbours at release 1.2's own mean, the worst
-  are +0.565 ns setup at fec_ready and +0.059 ns hold at the s_axi outputs.
-* The Liberty models are within 0.085 ns of flat timing on every port
-  group (slow corner, s_axi_rdata[25]), inside the project's 0.10 ns limit.
+* The AXI slave answers every request one axi_clk cycle later than release
+  1.1's, takes nothing that its port refused at the axi_clk edge after a
+  fall of axi_rst_n, and returns STATUS and DROPS as they stood one clk
+  cycle before the read is served (dseq interface, section Resets). A
+  master that follows the AXI handshake needs no change. Apart from these,
+  function and port behaviour are release 1.1's in every cycle of every run
+  of release 1.1's bench (``make port-trace-1.2``, against release 1.1's RTL
+  with the two patches that make these changes). The registers keep their
+  reset values and the scan chains stay eight, of balanced length, stitched
+  by location.
+* The mean arrival over the registers is 2.131 ns for clk and for axi_clk at
+  the slow corner, 1.390 and 1.325 ns at the typical corner and 0.967 and
+  0.890 ns at the fast corner, within 45 ps of release 1.1's at each corner
+  (``make insertion-delay-1.2``, run 56). Insertion delay stays within 3.0
+  ns on every sink (at most 2.318 ns at the slow corner).
+* In a chip built for release 1.1, with the channelizer, the FEC and the AXI
+  master clocked at release 1.1's mean arrivals, release 1.2's views meet
+  every neighbour's budget: worst setup +0.675 ns at fec_ready at the slow
+  corner, worst hold +0.042 ns at s_axi_rdata[1] at the fast corner (the
+  integration check's timing step on run 56's views, with those arrivals
+  given by hand). With the neighbours at release 1.2's own means, as
+  ``make own-checks-1.2`` runs it, the worst are +0.646 ns setup at
+  fec_ready and +0.074 ns hold at s_axi_rdata[1].
+* The Liberty models are within 0.082 ns of flat timing on every port
+  group (slow corner, s_axi_rdata[29]), inside the project's 0.10 ns limit.

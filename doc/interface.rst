@@ -164,9 +164,13 @@ Ordering of AXI requests
 The slave handles one request at a time. It chooses a read at the end of an
 axi_clk cycle in which it holds no request, arvalid is high and neither write
 channel is valid, and takes that read address from the next cycle on, before
-any write. So a write and a read offered together are served write first, a
-master that keeps writing back to back delays its reads, and a read chosen as
-rst_n falls is taken after the restart, before a write offered meanwhile. A
+any write. At a core reset it chooses nothing from the cycle in which its
+readies fall until they rise again after the restart. After axi_rst_n rises,
+its first choice is made at the third axi_clk edge, at the end of the cycle
+before its readies rise. So a write and a read offered together are served
+write first, a master that keeps writing back to back delays its reads, and a
+read chosen before the readies fall at a core reset is taken after the
+restart, before a write offered meanwhile. A
 read returns the value after every write whose B response was sent before the
 read's address was accepted. The slave takes a new address only after the
 response of the previous request has been accepted. Address and data of a
@@ -191,9 +195,9 @@ rst_n low                              smp_ready and fec_valid low at once. s_ax
 AXI transfer accepted, then rst_n low  the transfer gets its response during the reset, with SLVERR
                                        if the response is presented more than 3 clk cycles after
                                        rst_n fell. An earlier OKAY means that the write reached the
-                                       register before the reset cleared it. A read served in the
-                                       cycle in which rst_n falls may return inconsistent STATUS or
-                                       DROPS data.
+                                       register before the reset cleared it. A read of STATUS or
+                                       DROPS served within a clk cycle after rst_n falls may return
+                                       inconsistent data.
 write half taken, then rst_n low       when only the address or only the data had been taken, the
                                        write completes with SLVERR once its other half arrives after
                                        the restart, and is not applied.
@@ -212,8 +216,14 @@ axi_rst_n released                     a request presented from the first axi_cl
 A write that was accepted before axi_rst_n fell either took full effect or
 none. A register never holds a mix of old and new bits.
 
-Releases 1.0 and 1.1 differ in one case. When axi_rst_n falls after the
+Releases 1.0 and 1.1 differ in the slave. When axi_rst_n falls after the
 middle clk edge of an axi_clk cycle and a valid is still high at the next
 axi_clk edge, their slave takes that address, data or read address although
 its port shows the ready low, and a write so taken is applied. Release 1.2
-takes nothing at an edge where the port's ready is low.
+takes nothing at an edge where the port's ready is low. Since that ready
+falls with the asynchronous reset, release 1.2 passes a request to the core
+one axi_clk cycle after it takes the request's last part, so that no reset
+edge reaches the registers that carry the request, and every response comes
+one axi_clk cycle later than in releases 1.0 and 1.1. For the same reason its
+reads of STATUS and DROPS return the value of one clk cycle before the read
+is served (dseq specification, section Clocks and resets).

@@ -229,15 +229,25 @@ A channel has acquired when, over the last 500 symbols of a run in DD mode,
 the mean of abs(u)^2 is below 6400 (64-QAM) or 1600 (256-QAM), in units of
 2^-24, and every decision equals the symbol sent three symbols before it, up
 to a quarter turn. The limits put half the decision distance at 4.5 standard
-deviations per axis. The reference model acquires both constellations this
-way on its test channel. Its pulse is a raised cosine with roll-off 0.18
-(64-QAM) or 0.12 (256-QAM) at unit gain, with symbol n peaking on sample A of
-pair n. Echoes of 0.06-0.04j, 0.20+0.10j, -0.10+0.06j and 0.05-0.03j lie at
--1, 1, 2 and 4 half symbols. The carrier offset is 2e-4 of the symbol rate
-and the SNR 40 dB. Its DD run is 1500 symbols (64-QAM) or 2000 (256-QAM), of
-which the last 500 are measured. The testbench checks the 64-QAM sequence on
-the block and makes the switch as software does, by reading CHAN_CFG and
-writing the value back with the mode bit set.
+deviations per axis.
+
+The reference model's test channel has a raised-cosine pulse with roll-off
+0.18 (64-QAM) or 0.12 (256-QAM) at unit gain, with symbol n peaking on sample
+A of pair n. Echoes of 0.06-0.04j, 0.20+0.10j, -0.10+0.06j and 0.05-0.03j lie
+at -1, 1, 2 and 4 half symbols. The carrier offset is 2e-4 of the symbol rate
+and the SNR 40 dB. The DD run is 1500 symbols (64-QAM) or 2000 (256-QAM), of
+which the last 500 are measured. On this channel the sequence acquires
+64-QAM on every draw of data and noise tried and 256-QAM on all but about 1
+in 200. Over seeds 1 to 1300 of the model's channel generator, 64-QAM
+acquired on all 1300, and 256-QAM missed on 6 (seeds 13, 257, 673, 715, 939
+and 1137), ending with a mean abs(u)^2 of 2,800 to 11,700 (``make
+acquisition-sweep``, run 54). The reference model's own acquisition run
+writes mu_ff 7 together with the mode bit, where release 1.1's copy of the
+model runs the sequence above. With that DD step 256-QAM missed on 4 of the
+1300 (seeds 673, 715, 1156 and 1299) and 64-QAM on none. The block is
+bit-exact against the model, so it misses on the same draws. The testbench
+checks the 64-QAM sequence on the block and makes the switch as software
+does, by reading CHAN_CFG and writing the value back with the mode bit set.
 
 Schedule
 --------
@@ -429,6 +439,16 @@ window. All other flops use asynchronous assertion and synchronous release
 controls the resets. The reset ports are bounded by a maximum delay of one
 clk period in functional mode and 8.0 ns in shift mode.
 
+From release 1.2 on, no asynchronous assertion reaches the logic of a flop
+that feeds the other domain by any path, through the clear of another flop
+included (``make reset-reach-1.2``). The AXI slave's take terms carry the
+port's reset gate, so they set only flops that stay in axi_clk, and the
+request is launched from those flops one axi_clk cycle later. core_ready
+follows a clocked copy of core_busy, and STATUS and DROPS are read from a
+copy taken on every clk edge. Releases 1.0 and 1.1 keep two such paths, into
+core_ready and response_data[15:0] (``make reset-reach``, ``make
+reset-reach-1.1``).
+
 Constraints
 ~~~~~~~~~~~
 
@@ -544,15 +564,17 @@ release 1.1's activity, held on release 1.1's netlist, but on release 1.2's
 the tree saved only 0.7 mW more than release 1.0's settings (runs 46 and
 48), because the trees behind the gates took 2,881 sg13g2_inv_16 (10.5 mW).
 With inv_16 barred the tree drew 22.8 mW and the block 186.9 mW (run 47),
-at a mean arrival 0.09 ns later still. Release 1.2 draws 191.3 mW (run 53),
-0.7 mW inside the target.
+at a mean arrival 0.09 ns later still. Release 1.2 draws 190.4 mW (run 56),
+1.6 mW inside the target.
 
 The gates move the clock. A gated register arrives about 0.85 ns after its
-gate's clock pin at the slow corner, and the clock tree stage delays every
-other register to the latest gated one, so the mean arrival over the
-registers is 0.317 ns later than release 1.1's at the slow corner (run 53),
-beyond the 50 ps that the neighbours' budgets were drawn for (dseq
-integration notes, section Release 1.2).
+gate's clock pin at the slow corner. Release 1.2's clock tree stage
+therefore drives the gates of the spine and of the west window channel, which
+hold most gated registers, straight from the hub, and balances every zone to
+the latest one of its first reading without raising that target. The mean
+arrival over the registers is then within 45 ps of release 1.1's at every
+corner for both clocks (run 56; dseq integration notes, section Release
+1.2).
 
 RTL freeze
 ----------
