@@ -497,6 +497,7 @@ pins-routed-1.2: route-1.2
 R12_TIMING_PATCHES := $(R12_AXI_MEND) eco/release-1.2/07-clk-side-crossing-resets.patch
 R12_TRACE_REFERENCE := $(R12_DIR)/checks/port_trace_reference
 port-trace-1.2: sources-1.1 sources-1.2
+	mkdir -p $(R12_DIR)/checks
 	scripts/eco_sources.sh $(R12_TRACE_REFERENCE) $(ECO_PATCHES) $(R12_TIMING_PATCHES) > $(R12_TRACE_REFERENCE).log
 	scripts/port_trace.sh --work $(R12_DIR)/checks/port_trace --reference $(R12_TRACE_REFERENCE) \
 		--design $(R12_SOURCES) --runs-from design_1_2.json
