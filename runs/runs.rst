@@ -589,3 +589,50 @@ did not reach the stage that gives the figure.
      - 0
      - 2,878,917 (with SRAMs)
      - `The AXI slave's reset handshake <13-axi-reset.rst>`_
+   * - 54
+     - 4989a8b
+     - make acquisition-sweep: the reference model's acquisition on seeds 1
+       to 1300, no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Reset reach and release 1.2's clock arrival <14-reset-reach.rst>`_
+   * - 55
+     - 624defb
+     - release 1.2 with the reset reach mended, routed and filled, the clock
+       tree change uncommitted; clock arrival check and sign-off's slack and
+       power
+     - +0.199 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - 0
+     - 0
+     - 2,881,022 (with SRAMs)
+     - `Reset reach and release 1.2's clock arrival <14-reset-reach.rst>`_
+   * - 56
+     - f8b843d
+     - make signoff-1.2 SIGNOFF_FLAGS=--record, final DEF byte-equal to run
+       55's; every check but rebuilt passed, which passed on the recommitted
+       views; own checks pass
+     - +0.199 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - 0
+     - 0
+     - 2,881,022 (with SRAMs)
+     - `Reset reach and release 1.2's clock arrival <14-reset-reach.rst>`_
+   * - 57
+     - 24a3dad
+     - make release-1.2 from a clean checkout with an empty build, final DEF
+       byte-equal to run 56's: SIGNOFF PASS with the release bars, 31
+       passed; density TM2.c alone; every own check passes
+     - +0.199 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - 0
+     - 0
+     - 2,881,022 (with SRAMs)
+     - `Reset reach and release 1.2's clock arrival <14-reset-reach.rst>`_
