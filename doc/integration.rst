@@ -437,14 +437,15 @@ chip:
   follow the new routing and are renewed in the LEF.
 * The AXI slave answers every request one axi_clk cycle later than release
   1.1's, takes nothing that its port refused at the axi_clk edge after a
-  fall of axi_rst_n, and returns STATUS and DROPS as they stood one clk
-  cycle before the read is served (dseq interface, section Resets). A
-  master that follows the AXI handshake needs no change. Apart from these,
-  function and port behaviour are release 1.1's in every cycle of every run
-  of release 1.1's bench (``make port-trace-1.2``, against release 1.1's RTL
-  with the two patches that make these changes). The registers keep their
-  reset values and the scan chains stay eight, of balanced length, stitched
-  by location.
+  fall of axi_rst_n, returns STATUS and DROPS as they stood one clk cycle
+  before the read is served, and after the restart that follows a core
+  reset, its readies rise up to one axi_clk cycle later (dseq interface,
+  section Resets). A master that follows the AXI handshake needs no change.
+  Apart from these, function and port behaviour are release 1.1's in every
+  cycle of every run of release 1.1's bench (``make port-trace-1.2``,
+  against release 1.1's RTL with the two patches that make these changes).
+  The registers keep their reset values and the scan chains stay eight, of
+  balanced length, stitched by location.
 * The mean arrival over the registers is 2.131 ns for clk and for axi_clk at
   the slow corner, 1.390 and 1.325 ns at the typical corner and 0.967 and
   0.890 ns at the fast corner, within 45 ps of release 1.1's at each corner

@@ -192,12 +192,12 @@ rst_n low                              smp_ready and fec_valid low at once. s_ax
                                        from flops that are reset through a clocked synchronizer.
                                        Symbols and pairs in the block are lost. Registers return to
                                        their reset values.
-AXI transfer accepted, then rst_n low  the transfer gets its response during the reset, with SLVERR
-                                       if the response is presented more than 3 clk cycles after
-                                       rst_n fell. An earlier OKAY means that the write reached the
-                                       register before the reset cleared it. A read of STATUS or
-                                       DROPS served within a clk cycle after rst_n falls may return
-                                       inconsistent data.
+AXI transfer accepted, then rst_n low  the transfer gets its response by the fifth axi_clk edge after
+                                       rst_n falls, with SLVERR if the response is presented more
+                                       than 3 clk cycles after rst_n fell. An earlier OKAY means
+                                       that the write reached the register before the reset
+                                       cleared it. A read of STATUS or DROPS served within a clk
+                                       cycle after rst_n falls may return inconsistent data.
 write half taken, then rst_n low       when only the address or only the data had been taken, the
                                        write completes with SLVERR once its other half arrives after
                                        the restart, and is not applied.
@@ -226,4 +226,6 @@ one axi_clk cycle after it takes the request's last part, so that no reset
 edge reaches the registers that carry the request, and every response comes
 one axi_clk cycle later than in releases 1.0 and 1.1. For the same reason its
 reads of STATUS and DROPS return the value of one clk cycle before the read
-is served (dseq specification, section Clocks and resets).
+is served (dseq specification, section Clocks and resets), and after the
+restart that follows a core reset, its readies rise up to one axi_clk cycle
+later.

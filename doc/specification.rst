@@ -493,8 +493,8 @@ supplied in decision-directed mode at 3.000 cycles per symbol, with the
 final netlist and its extracted parasitics at the typical corner (1.2 V,
 25 C). Release 1.1 draws 213.9 mW (run 43). Release 1.2 must draw at most
 192 mW, 10% less, with the same function, outline, pins and port timing. Its
-function differs only where release 1.1's AXI slave takes a transfer that its
-port refused as axi_rst_n falls (dseq interface, section Resets).
+AXI slave differs from release 1.1's as the dseq interface, section Resets,
+lists.
 
 Release 1.1's figure by group of cells (runs, Power of release 1.1 and
 release 1.2):
