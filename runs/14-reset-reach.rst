@@ -198,3 +198,22 @@ release, layout buffers and a master's valids dropped by its own reset are
 outside it. The status copy returns the addressed register only because the
 slave holds the address a cycle before it launches the request, which the
 bench's STATUS and DROPS reads cover but no assertion states.
+
+Patch 07 and the readies
+------------------------
+
+Run 58 compared release 1.2's port traces with release 1.1's RTL carrying
+patch 05 alone (``make port-trace-1.2
+R12_TIMING_PATCHES=eco/release-1.2/05-axi-reset-handshake.patch``). Every one
+of the twelve runs first differs at axi_clk cycle 38, after the restart that
+follows power-up::
+
+    test=workload: first difference at axi cycle 38: s_axi_awready 1 -> 0, s_axi_wready 1 -> 0
+    PORT TRACE FAIL
+
+core_ready now follows a clocked copy of core_busy, so it rises one clk
+cycle later after a restart, and where that moves its rise past an axi_clk
+edge the readies rise one axi_clk cycle later. They still rise within the
+100 clk cycles that the dseq interface allows. With patches 05 and 07 in the
+reference the traces are equal, so the interface's list of release 1.2's
+differences and the integration notes now name this one too.

@@ -636,3 +636,15 @@ did not reach the stage that gives the figure.
      - 0
      - 2,881,022 (with SRAMs)
      - `Reset reach and release 1.2's clock arrival <14-reset-reach.rst>`_
+   * - 58
+     - 18aaaf9
+     - make port-trace-1.2 against release 1.1's RTL with patch 05 alone:
+       fails at axi cycle 38 in all twelve runs (readies after the restart),
+       no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Reset reach and release 1.2's clock arrival <14-reset-reach.rst>`_
